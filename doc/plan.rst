@@ -1,0 +1,341 @@
+Southport-SRE specification
+===========================
+
+Southport-SRE renders the expected image of one sensor channel of the mask
+inspector. It sits between the coverage rasterizer and the die-to-database
+comparator. Each beat brings sixteen 8-bit coverage pixels of a 2,048-pixel
+swath row, and each output beat carries the sixteen 12-bit intensities of the
+same pixels three rows earlier. An intensity is the 3x3 blur of coverage plus
+the profiles that nearby edge pixels scatter along their edge normals.
+
+The block is built on ASAP7 at 1.1 GHz as sixteen hardened tiles (``sre_tile``,
+one per pixel lane, instances ``u_tile_0`` to ``u_tile_15``) under a top
+(``sre_top``). The top holds the twelve SRAMs, the AXI4-Lite registers, the row
+sequencing, the stall and the broadcast to the tiles. The ports and registers
+are specified in the interface document (Southport-SRE interface), which this
+document does not repeat.
+
+Pixels and swaths
+-----------------
+
+A swath is a run of rows of 2,048 pixels. Row y arrives as 128 beats, and beat
+s (the segment) carries pixels x = 16s to 16s+15, lane i in bits
+``8i+7:8i``. The output uses the same order with 12 bits a lane. Coordinates
+grow to the east (x) and towards later rows (y). Pixels outside the swath
+(x < 0, x > 2047, y < 0 or past the swath's last row) have coverage 0 and are
+never edges.
+
+Classification
+~~~~~~~~~~~~~~
+
+The tile of lane i classifies one pixel from its 3x3 coverage window
+c(dx, dy), dx and dy from -1 to 1::
+
+   gx = c(+1,-1) + 2 c(+1,0) + c(+1,+1) - c(-1,-1) - 2 c(-1,0) - c(-1,+1)
+   gy = c(-1,+1) + 2 c(0,+1) + c(+1,+1) - c(-1,-1) - 2 c(0,-1) - c(+1,-1)
+   strength = (|gx| + |gy|) >> 3
+
+gx and gy fit 11 bits signed and the strength fits 8 bits. The class is the
+octant of the gradient direction, 0 for +x and counting in 45 degree steps
+towards +y. With a = |gx| and b = |gy|, and 53/128 standing for tan 22.5
+degrees:
+
+=====================================  ==========================================
+Condition                              Class
+=====================================  ==========================================
+128 b <= 53 a                          0 if gx >= 0, else 4
+otherwise, 128 a <= 53 b               2 if gy > 0, else 6
+otherwise                              1 (gx > 0, gy > 0), 3 (gx < 0, gy > 0),
+                                       5 (gx < 0, gy < 0), 7 (gx > 0, gy < 0)
+=====================================  ==========================================
+
+A flat window (gx = gy = 0) therefore has class 0 and strength 0. A pixel is an
+edge when it lies inside the swath and its strength is at least ``THRESH``.
+The unit step n(c) of class c, as (dx, dy), is (+1,0), (+1,+1), (0,+1),
+(-1,+1), (-1,0), (-1,-1), (0,-1) and (+1,-1) for classes 0 to 7.
+
+Rendering
+~~~~~~~~~
+
+The sum S of an output pixel p = (x, y) is exact, with 8 fractional bits::
+
+   S = sum over d in the 3x3 window of  cov(p + d) * BLUR[3 (dy+1) + (dx+1)]
+     + sum over taps t and classes c of  s(q) * P[k][c][t],  q = p - t n(c)
+
+where the second term counts only pixels q that are edges of class c, s(q) is
+the strength of q, and P[k][c][t] is tap t of class c in kernel set
+k = x >> 5 (the slit position of the output pixel, so the set changes every
+second segment). ``BLUR0`` to ``BLUR8`` and the taps are signed 10-bit values
+with 8 fractional bits. The intensity is::
+
+   I = min(4095, max(0, floor((S + 8) / 16)))
+
+so 4 fractional bits are kept, and the sum is rounded half up and saturated
+once. |S| stays below 2^22: nine blur products and at most seventeen scatter
+products, each below 255 x 512 in size, add up to at most 3,394,560.
+
+``PROFILE_TAPS`` (T, 3 to 5) sets the taps in use, t from -floor((T-1)/2) to
+ceil((T-1)/2). The kernel memory always stores five taps, t = -2 to +2. With
+five taps the scatter reaches seventeen positions of the 5x5 window, the centre
+and one and two steps along each of the eight directions. We number them as the
+tile's ``rwin_orient`` port does:
+
+==================  ====================  =======================================
+Position            Offset q - p          Taps that can reach p
+==================  ====================  =======================================
+0                   (0, 0)                class of q, tap 0 (one of eight)
+1 + 8 (m-1) + u     m n(u), m = 1 or 2    class u with tap -m, class u+4 (mod 8)
+                                          with tap +m, nothing for other classes
+==================  ====================  =======================================
+
+A tap outside the range in use adds nothing. At T = 3 only positions 0 to 8
+exist. At T = 4 all seventeen do, and the two-step positions each keep one tap.
+
+Example: the edge pixel q = (100, 7) of class 1 and strength 40 adds
+40 P[3][1][0] to (100, 7), 40 P[3][1][1] to (101, 8) (q = p - n(1)), and
+40 P[3][1][-1] to (99, 6).
+
+The 9 + 17 products are summed in one tree. Each product of an unsigned
+(coverage or strength) and a signed operand is formed as Baugh-Wooley partial
+products, all rows go into a single Dadda column-compression tree with the
+sign corrections of all products folded into one constant row, and a parallel
+prefix adder closes it. This follows "Faster and Energy-Efficient Signed
+Multipliers" (Ramkumar and Kittur, VLSI Design, 2013), sections 2 and 3. The
+tree is pipelined for the clock.
+
+Framing
+-------
+
+The engine frames on TUSER (first beat of a swath) and TLAST (last beat of each
+row), on both streams. ``ROWS`` of the configuration in use gives the number of
+rows of a swath. The input framer runs ahead of the input FIFO, so the FIFO only
+ever holds beats of whole rows of a swath, in order.
+
+============================================  ==================================  ===================
+Input                                         Action                              Sticky bit
+============================================  ==================================  ===================
+beat without TUSER outside a swath            discarded                           ``ERR_NO_TUSER``
+TLAST before the 128th beat of a row          row padded with zero coverage       ``ERR_SHORT_ROW``
+no TLAST on the 128th beat of a row           following beats discarded up to     ``ERR_LONG_ROW``
+                                              and including the next TLAST
+TUSER inside a swath                          the row in progress is padded to    ``ERR_EARLY_TUSER``
+                                              128 beats, the swath ends there,
+                                              and the beat starts the next swath
+============================================  ==================================  ===================
+
+A swath is complete after ``ROWS`` rows (a value of 0 counts as 65,536). Its
+last row is then the one that the count, or an early TUSER, ended. While the
+framer pads a row, ``s_axis_tready`` is low. A beat that carries TUSER and TLAST
+together starts a swath whose first row is one beat long, and that row is padded.
+A TUSER beat that arrives while the framer discards the tail of a long row is
+taken as the start of the next swath.
+
+Example: with ``ROWS`` = 100, a TUSER on beat 3 of row 10 pads row 10 with 125
+zero beats, ends the swath after eleven rows (0 to 10) and starts the next swath
+with that beat. Rows 11 and later of the first swath do not exist, so nothing of
+the second swath reaches the first swath's output, and row 10 is rendered with
+zero coverage beyond beat 3.
+
+Every output row has 128 beats, TUSER on the first beat of each swath and TLAST
+on the last beat of each row. The output holds exactly the rows that the framer
+delivered for each swath, in order.
+
+Pipeline and row sequencing
+---------------------------
+
+Every top stage and every tile stage is a register clocked through a clock gate
+whose enable is an advance. One advance decision is made each cycle, and all
+pipeline registers of the block step together on it, so the pipeline is a pure
+function of the sequence of advances. An advance takes one column into the
+pipeline: a beat from the input FIFO while a swath runs, or a flush column while
+the engine flushes. Columns always come in whole rows of 128 and carry the swath
+tag, a valid flag for their row and the first-row flag. The segment of a column
+is counted from the advances.
+
+Input row r at segment s lets the tiles classify row r-1 at segment s-1 and
+render row r-3 at segment s-2. Output therefore lags input by three rows and two
+segments of data, plus D advances of pipeline depth. The lag crosses row ends
+and swath ends with no bubble.
+
+Stages
+~~~~~~
+
+=========================  =========  ================================================================
+Stage                      Where      What
+=========================  =========  ================================================================
+Input                      top, west  framer, 8-beat input FIFO, ``s_axis_tready`` from a flop
+Coverage line buffer       top        read the bank of the segment's parity, write the shifted word
+                                      (newest row in, oldest out) one advance later
+Gradient window            top, tile  3x3 coverage of rows r-2 to r, registered in the spine and in
+                                      the tile
+Classify                   tile       Sobel, strength and octant
+Orientation line buffer    top        class and strength of row r-1 collected from the tiles, written
+                                      with the same read-then-write scheme
+Render window              top, tile  3x3 coverage, the seventeen class and strength positions after
+                                      the edge test, the kernel set of the slit position and the
+                                      swath's blur coefficients
+Render                     tile       tap selection, partial products, compression tree, final adder,
+                                      rounding
+Output                     top, east  collection of the sixteen intensities, 8-beat output FIFO
+=========================  =========  ================================================================
+
+Row history and masks
+~~~~~~~~~~~~~~~~~~~~~
+
+Every row of columns carries a record of its swath: valid, the swath tag and the
+first-row flag. Flush rows are not valid. When a window is formed, a row whose
+record is not valid or whose tag differs from that of the centre row is forced
+to zero coverage and zero strength, and so are pixels beyond the row ends. The
+edge test (strength at least ``THRESH`` of the centre row's swath) is applied in
+the top when the render window is formed, and a masked position also gets
+class 0. What the line buffers held before a swath, after a reset or a scan
+shift, therefore never reaches an output, and one swath never sees the rows of
+its neighbours.
+
+Swath tags and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The swath tag counts swaths modulo 5. When the framer accepts the first beat of
+a swath, it copies ``THRESH`` and ``BLUR0`` to ``BLUR8`` of the configuration
+snapshot into the shadow set of the new tag and keeps ``ROWS`` for itself. The
+render window takes the set of its centre row's tag. Five sets are enough: the
+render window of a row is formed less than two rows of input after its row
+arrives behind three more rows, and with one-row swaths at most five swaths have
+rows between the input FIFO and the render window.
+
+Example: one-row swaths A to F back to back. A's row is rendered while D's row
+is entering and E's first beats are in the FIFO. F, which reuses A's set, starts
+at least one row after A's last render window.
+
+Back-pressure and the advance decision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decision is made in the top from a registered ``m_axis_tready``, the beats
+in the input FIFO that no earlier decision has taken, the flush state and the
+space in the output FIFO. Copies of it are registered in the spine next to each
+group of stages. Each copy drives the clock-gate enables of its top stages and,
+through the tile's ``adv`` port, the clock gates inside the tiles directly.
+Every pipeline register therefore sees the same decision in the same cycle. No
+register may be added to the decision path.
+
+Freeze rule. If ``m_axis_tready`` is low and ``m_axis_tvalid`` is high at a
+rising edge e, no pipeline register is clocked at the edge e+2, the third edge
+counted from e. The path is the registered tready, the registered decision copy
+and the gated edge. The advances already decided put at most two beats into the
+output FIFO after it stops popping. An advance also needs room: it is decided
+only while the output FIFO's level plus the advance already decided is below 8.
+
+Starving output. While the output FIFO is empty, tready does not hold the
+engine, so it keeps advancing until a beat enters the FIFO and tvalid rises. An
+AXI4-Stream receiver may wait for TVALID before it asserts TREADY, and the
+engine would otherwise wait for tready for ever.
+
+``s_axis_tready`` comes from a flop. It is high when the input FIFO can take a
+beat at the next edge, the framer is not padding, the core domain is not in
+reset, no kernel access is running, and a swath is in progress or ``ENABLE`` is
+set. No beat is lost or repeated, and with tready held high and swaths back to
+back, both streams carry sixteen pixels every cycle.
+
+Flush and idle
+~~~~~~~~~~~~~~
+
+When a decision takes the last beat of a swath and the next swath's first beat
+is already in the input FIFO, the engine goes straight on, and the new swath's
+rows push the old swath's last rows out. Otherwise it flushes: it advances with
+flush columns, whole rows of them, while the framer may accept beats. At the end
+of each flush row, a waiting swath starts at once. After four flush rows, the
+last beat of the old swath is in the output FIFO (three rows of lag plus 2 + D
+columns, with 2 + D below 128), and the engine is idle. The engine is idle
+after a reset as well. ``STATUS.BUSY`` is low only while the engine is idle.
+
+Kernel memory access and the engine meet only while it is idle. A kernel access
+that finds the engine busy or in reset gets SLVERR and changes nothing. While
+an access runs, ``s_axis_tready`` is low. If a first beat and a kernel access
+meet on the same edge, the beat is taken and the access gets SLVERR.
+
+Resets
+------
+
+=================  ==================================================  ==================================
+Reset              What it clears                                      Minimum length
+=================  ==================================================  ==================================
+``rst_n``          core domain: framer, sequencer, row records,        low for 8 rising edges of ``clk``
+                   valid tags, input and output FIFOs, sticky errors,
+                   the kernel access in progress
+``axil_rst_n``     AXI4-Lite slave, all registers, the configuration   low for 8 rising edges of
+                   snapshot                                            ``axil_clk`` (16 of ``clk``)
+=================  ==================================================  ==================================
+
+Both resets are asynchronous inputs. Each is taken through a two-flop
+synchronizer into its own domain and used as a synchronous reset, so every flop
+can be a scan flop. The clock gates of every top pipeline stage are forced open
+while the core domain is in reset, because a frozen stage would otherwise see no
+edge and keep its valid tags.
+
+While the core domain is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are
+low and kernel accesses get SLVERR. After ``rst_n`` alone the configuration
+snapshot and the kernel memory are kept, and the framer waits for a TUSER.
+While the AXI4-Lite domain is in reset, no AXI4-Lite channel accepts a
+transfer. After ``axil_rst_n`` alone, a swath in flight keeps its shadow set and
+runs to its end, and the engine then stops because ``ENABLE`` reads 0.
+
+The clock divider is never reset, so neither reset stops ``axil_clk``. Its
+phase after power-up is arbitrary and is reported on ``axil_phase``.
+
+Memories
+--------
+
+The twelve SRAMs are ``fakeram7_64x256`` (64 words of 256 bits, single port, no
+write mask), each behind the wrapper ``sre_sram``. A line-buffer word holds four
+rows of one segment, and segment s uses the bank s[0] at address s[6:1].
+Consecutive segments alternate banks, so each bank sees one read and one write
+every two advances. The read happens at one advance and the write of the shifted
+word at the next, straight from the read data.
+
+The macro's read data is defined only from a read edge to its next edge, so
+``sre_sram`` gates the macro's clock with the stage's enable. The macro sees an
+edge only for a read or a write, and never while the pipeline is frozen. The
+project's model of the macro scrambles ``rd_out`` after any edge that is not a
+read, so a design that relies on held data fails in simulation.
+
+================================================  ==========================================================
+Instances                                         Word contents
+================================================  ==========================================================
+``cov_even_w``, ``cov_odd_w``                     coverage, 4 rows x lanes 0-3 and 12-15 x 8 bits
+``cov_even_e``, ``cov_odd_e``                     coverage, 4 rows x lanes 4-11 x 8 bits
+``str_even_w``, ``str_odd_w``                     strength, 4 rows x lanes 0-3 and 12-15 x 8 bits
+``str_even_e``, ``str_odd_e``                     strength, 4 rows x lanes 4-11 x 8 bits
+``cls_even``, ``cls_odd``                         class, 4 rows x 16 lanes x 3 bits (192 bits used)
+``ker_lo``, ``ker_hi``                            one kernel set a word, classes 0-3 and 4-7
+================================================  ==========================================================
+
+A kernel word holds class c (modulo 4) in bits ``50c+49:50c``, with tap t in
+bits ``10(t+2)+9 : 10(t+2)`` of that field. Bits 255 to 200 are written as 0.
+Coverage and strength are grouped by die half so that each memory feeds only
+the tiles above and below it.
+
+Partitions
+----------
+
+``sre_tile`` has no state that outlives a pixel and no reset. Every tile port is
+registered inside the tile, except ``adv`` (the clock-gate enable), so a
+top-to-tile transfer takes one full cycle. Its ports are listed in the interface
+document.
+
+Clocks and modes
+----------------
+
+The core clock ``clk`` has a period of 909 ps. ``axil_clk`` (1,818 ps) is made
+in the top by a clock gate that passes every second core pulse, enabled by a
+free-running toggle flop. It is a generated clock of ``clk``, so transfers
+between the two domains are ordinary synchronous paths with no exception.
+``axil_phase`` gives its phase at the boundary. The two modes are ``func`` and
+``shift`` (scan shift, ``clk`` at 10 ns, ``scan_en`` high). In ``shift`` every
+clock gate passes every pulse through its test enable, so every flop sees
+``clk``.
+
+Clock gates (``sre_clock_gate`` around ``ICGx1_ASAP7_75t_R``), SRAMs
+(``sre_sram``) and synchronizers (``sre_sync``) sit behind wrappers. Scan is
+muxed-D with the kit's scan flops, inserted after synthesis by the project's
+own scripts. Each tile has one chain, and top chain k runs through the top's
+flops nearest ``u_tile_k`` and then through that tile.
