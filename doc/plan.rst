@@ -128,7 +128,11 @@ last row is then the one that the count, or an early TUSER, ended. While the
 framer pads a row, ``s_axis_tready`` is low. A beat that carries TUSER and TLAST
 together starts a swath whose first row is one beat long, and that row is padded.
 A TUSER beat that arrives while the framer discards the tail of a long row is
-taken as the start of the next swath.
+taken as the start of the next swath, and sets ``ERR_EARLY_TUSER`` only if the
+swath was not complete. Beats discarded from a long row's tail set only
+``ERR_LONG_ROW``, which is raised by the 128th beat itself. A TUSER at a row
+boundary ends the swath with its complete rows and pads nothing. Beats are
+counted from 0 within a row.
 
 Example: with ``ROWS`` = 100, a TUSER on beat 3 of row 10 pads row 10 with 125
 zero beats, ends the swath after eleven rows (0 to 10) and starts the next swath
