@@ -1,0 +1,80 @@
+# Placement: global, electrical repair, detailed
+source $::env(FLOW_DIR)/load.tcl
+read_db $::env(IN_DB)
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use [get_lib_cells $::env(DONT_USE)]
+
+# global placement
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# ties, one for each load
+repair_tie_fanout -separation 0.5 [get_lib_pins */$::env(SCAN_TIE)/L]
+
+# port buffers
+# buffer_ports passes over inputs held by case analysis, so scan_en gets its buffer by hand.
+buffer_ports
+set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+insert_buffer -net [$scan_enable getName] -buffer_cell BUFx4_ASAP7_75t_$::env(PRIMARY_VT) \
+  -buffer_name scan_en_buffer -net_name scan_en_buffered
+
+# electrical repair
+# The resizer leaves a net that case analysis holds constant alone, so scan_en is set free here:
+# its fanout switches in shift mode and must meet slew there.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+
+# detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $::env(OUT_DB)
+
+# cells by kind and threshold voltage
+set kinds {}
+set flavours {}
+set logic 0
+set cell_area 0.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    dict incr kinds macro
+    continue
+  }
+  switch -regexp -- $name {
+    {^TAPCELL} { set kind tap }
+    {^TIE} { set kind tie }
+    {^SDF|^DFF} { set kind flop }
+    {^ICG} { set kind "clock gate" }
+    {^BUF|^HB} { set kind buffer }
+    {^INV} { set kind inverter }
+    default { set kind logic }
+  }
+  dict incr kinds $kind
+  if {$kind eq "tap"} {
+    continue
+  }
+  incr logic
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  regexp {_ASAP7_75t_(\w+)$} $name -> flavour
+  dict incr flavours $flavour
+}
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+set handle [open [stage_report place_cells.txt] w]
+dict for {kind count} $kinds {
+  puts $handle [format "%-12s %7d" $kind $count]
+}
+puts $handle [format "%-12s %7d  (taps and macros aside)" total $logic]
+dict for {flavour count} $flavours {
+  puts $handle [format "%-12s %7d  %5.1f %%" "${flavour}VT" $count [expr {100.0 * $count / $logic}]]
+}
+puts $handle [format "cell area    %9.1f um2" $cell_area]
+puts $handle [format "core area    %9.1f um2" $core_area]
+close $handle
+report_design_area

@@ -1,0 +1,50 @@
+include = "signoff/sre_top.limits.toml"
+design = "designs/sre_top.json"
+
+[files]
+synth = "build/top/1_synth.v"
+odb = "build/top/final.odb"
+gds = "build/top/sre_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sre_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sre_top.shift.sdc"]
+
+[[macro]]
+name = "sre_tile"
+lef = "build/tile/sre_tile.lef"
+gds = "build/tile/sre_tile.gds"
+lib = { slow = "build/tile/sre_tile_SS.lib", typical = "build/tile/sre_tile_TT.lib", fast = "build/tile/sre_tile_FF.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "flops become scan flops after synthesis and the chains are stitched in the layout"
+
+# resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset from outside, taken by a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["axil_rst_n"]
+modes = ["func"]
+reason = "asynchronous AXI4-Lite reset from outside, taken by a two-flop synchronizer on axil_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift"]
+reason = "while shifting, the synchronizer flops take their scan inputs, so neither reset reaches a register"
