@@ -59,9 +59,16 @@ module sre_kernel_port
 
   assign profile_read = kmem_read_data[PROFILE_BITS*kreq_class[1:0] +: PROFILE_BITS];
 
+  // We replace the profile through one fixed slice per class rather than a part-select at kreq_class.
+  // Yosys turns that part-select write into a shift by a negative amount, and its netlist then selects
+  // below bit 0 of kreq_data, which a simulator takes as out of range and fills with X.
   always_comb begin
     word_merged = kmem_read_data[WORD_BITS-1:0];
-    word_merged[PROFILE_BITS*kreq_class[1:0] +: PROFILE_BITS] = kreq_data;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (kreq_class[1:0] == 2'(slot)) begin
+        word_merged[PROFILE_BITS*slot +: PROFILE_BITS] = kreq_data;
+      end
+    end
   end
 
   // command steps
