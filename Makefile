@@ -129,7 +129,8 @@ top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-scan: $(TOP)/3_scan.odb
 top-pdn: $(TOP)/4_pdn.odb
-top-place: $(TOP)/5_place.odb $(TOP)/reports/timing_SS.txt $(TOP)/reports/timing_FF.txt $(TOP)/reports/place.png
+top-place: $(TOP)/5_place.odb $(TOP)/reports/timing_SS.txt $(TOP)/reports/timing_FF.txt $(TOP)/reports/place.png \
+  $(TOP)/reports/global_route.txt $(TOP)/reports/congestion.png
 
 $(TOP)/1_synth.v: $(TOP_RTL) flow/synth.tcl flow/abc_speed.script
 	mkdir -p $(TOP)/logs
@@ -152,9 +153,22 @@ $(TOP)/5_place.odb: $(TOP)/4_pdn.odb flow/place.tcl $(TOP_SDC)
 $(TOP)/reports/timing_%.txt: $(TOP)/5_place.odb flow/report_timing.tcl $(TOP_SDC)
 	$(top_env) CORNER=$* IN_DB=$< $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/timing_$*.log flow/report_timing.tcl
 
-$(TOP)/reports/place.png: $(TOP)/5_place.odb flow/image.tcl flow/image.py
-	$(top_env) IN_DB=$< DEF_FILE=$(TOP)/5_place.def $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/image.log flow/image.tcl
-	$(top_env) $(PYTHON_EXE) flow/image.py $(TOP)/5_place.def $@ $(PLATFORM_DIR)/KLayout/asap7.lyp
+$(TOP)/5_place.def: $(TOP)/5_place.odb flow/image.tcl
+	$(top_env) IN_DB=$< DEF_FILE=$@ $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/image.log flow/image.tcl
+
+$(TOP)/reports/place.png: $(TOP)/5_place.def flow/image.py
+	$(top_env) $(PYTHON_EXE) flow/image.py $< $@ $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+# global route, for congestion only
+$(TOP)/reports/congestion.csv: $(TOP)/5_place.odb flow/route_top.tcl $(TOP_SDC)
+	$(top_env) IN_DB=$< $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/5_route.log flow/route_top.tcl
+
+$(TOP)/reports/global_route.txt: $(TOP)/reports/congestion.csv
+	sed -n '/Final congestion report/,/^Total/p' $(TOP)/logs/5_route.log > $@
+	grep -q '^Total' $@
+
+$(TOP)/reports/congestion.png: $(TOP)/reports/congestion.csv $(TOP)/5_place.def flow/congestion.py
+	$(top_env) $(PYTHON_EXE) flow/congestion.py $< $(TOP)/5_place.def $@
 
 clean-tile:
 	rm -rf $(TILE)

@@ -14,12 +14,20 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] eq "sre_tile" && [regexp {u_tile_(\d+)$} [$inst getName] -> lane]} {
     dict set tiles $lane $inst
-  } elseif {[$master getName] eq "fakeram7_64x256" && [regexp {(u_\w+)/u_ram$} [$inst getName] -> wrapper]} {
+  } elseif {[$master getName] eq "fakeram7_64x256" && [regexp {(u_\w+)\\?/u_ram$} [$inst getName] -> wrapper]} {
     dict set memories $wrapper $inst
   }
 }
 if {[dict size $tiles] != 16 || [dict size $memories] != 12} {
   error "found [dict size $tiles] tiles and [dict size $memories] memories"
+}
+
+# Block origins are snapped to a grid that the rows, the sites and the M3 to M5 tracks share,
+# so that mirrored tiles keep their pins on track.
+set grid_x 0.432
+set grid_y 2.16
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
 }
 
 # outline from the tile size: 10 um channels, spine between the rows
@@ -28,29 +36,34 @@ set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
 set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
 set channel $::env(CHANNEL)
 set spine $::env(SPINE_HEIGHT)
-set die_width [expr {ceil((8 * $tile_width + 9 * $channel) / 0.054) * 0.054}]
-set die_height [expr {ceil((2 * $tile_height + $spine + 4 * $channel) / 0.27) * 0.27}]
+set die_width [snap [expr {8 * $tile_width + 9 * $channel}] $grid_x]
+set die_height [snap [expr {2 * $tile_height + $spine + 4 * $channel}] $grid_y]
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-set spine_bottom [expr {2 * $channel + $tile_height}]
-set north_row [expr {$spine_bottom + $spine + $channel}]
+set south_row [snap $channel $grid_y]
+set spine_bottom [snap [expr {$south_row + $tile_height + $channel}] $grid_y]
+set spine_top [snap [expr {$spine_bottom + $spine}] $grid_y]
+set north_row [snap [expr {$spine_top + $channel}] $grid_y]
 
 # North row holds lanes 0 to 7 west to east, pins facing south. The south row holds lanes 15
 # to 8 west to east, mirrored about the x axis so that its pins face north.
+set column_x {}
+for {set column 0} {$column < 8} {incr column} {
+  lappend column_x [snap [expr {$channel + $column * ($tile_width + $channel)}] $grid_x]
+}
 dict for {lane inst} $tiles {
   if {$lane < 8} {
-    set column $lane
+    set x [lindex $column_x $lane]
     set y $north_row
     set orientation R0
   } else {
-    set column [expr {15 - $lane}]
-    set y $channel
+    set x [lindex $column_x [expr {15 - $lane}]]
+    set y $south_row
     set orientation MX
   }
-  set x [expr {$channel + $column * ($tile_width + $channel)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 
@@ -63,40 +76,82 @@ set memory_width [expr {double([$memory_master getWidth]) / $dbu}]
 set memory_height [expr {double([$memory_master getHeight]) / $dbu}]
 set pair_pitch [expr {($die_width - 2 * $margin) / 6}]
 set gap $::env(MEMORY_GAP)
-set memory_y [expr {$spine_bottom + ($spine - $memory_height) / 2}]
+set memory_y [snap [expr {($spine_bottom + $spine_top - $memory_height) / 2}] 0.27]
 set index 0
 foreach wrapper $order {
   set pair [expr {$index / 2}]
   set centre [expr {$margin + ($pair + 0.5) * $pair_pitch}]
   if {$index % 2 == 0} {
-    set x [expr {$centre - $gap / 2 - $memory_width}]
+    set x [snap [expr {$centre - $gap / 2.0 - $memory_width}] $grid_x]
     set orientation MY
   } else {
-    set x [expr {$centre + $gap / 2}]
+    set x [snap [expr {$centre + $gap / 2.0}] $grid_x]
     set orientation R0
   }
   place_macro -macro_name [[dict get $memories $wrapper] getName] -location [list $x $memory_y] -orientation $orientation
   incr index
 }
 
+# pin gaps from the placed pairs
+set gaps {}
+foreach {west east} $order {
+  set west_box [[dict get $memories $west] getBBox]
+  set east_box [[dict get $memories $east] getBBox]
+  lappend gaps [list [$west_box xMax] [$east_box xMin] [$west_box yMin] [$west_box yMax]]
+}
+
+# Tiles are hard placement blockages. Their LEF already obstructs M1 to M6 over the whole block,
+# pins included, so no routing blockage is added there: top wires cross them on M7 only.
+set halo 1.0
+foreach inst [dict values $tiles] {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - round($halo * $dbu)}] [expr {[$box yMin] - round($halo * $dbu)}] \
+    [expr {[$box xMax] + round($halo * $dbu)}] [expr {[$box yMax] + round($halo * $dbu)}]
+}
+
+# The gaps at the memories' pin edges get soft blockages: global placement leaves them to the
+# hold buffers that come later, while legalization can still use them. The detailed placer
+# takes a partial blockage for a hard one.
+foreach box $gaps {
+  set blockage [odb::dbBlockage_create $block [lindex $box 0] [lindex $box 2] [lindex $box 1] [lindex $box 3]]
+  $blockage setSoft
+}
+
+# Aspect, and the tile shape of the same area that would give 1.5 at these channels and spine
+set aspect [expr {$die_width / $die_height}]
+set tile_area [expr {$tile_width * $tile_height}]
+set fixed_height [expr {$spine + 4 * $channel}]
+set quadratic_b [expr {9 * $channel - 1.5 * $fixed_height}]
+set width_for_target [expr {(-$quadratic_b + sqrt($quadratic_b * $quadratic_b + 4 * 8 * 3 * $tile_area)) / 16}]
+set height_for_target [expr {$tile_area / $width_for_target}]
+
 set handle [open [stage_report floorplan.txt] w]
-puts $handle [format "tile      %.3f x %.3f um" $tile_width $tile_height]
-puts $handle [format "die       %.3f x %.3f um" $die_width $die_height]
-puts $handle [format "spine     %.3f to %.3f um" $spine_bottom [expr {$spine_bottom + $spine}]]
+puts $handle [format "tile         %.3f x %.3f um" $tile_width $tile_height]
+puts $handle [format "die          %.3f x %.3f um (%.0f um2)" $die_width $die_height [expr {$die_width * $die_height}]]
+puts $handle [format "aspect       %.2f : 1" $aspect]
+puts $handle [format "tile for 1.5 %.1f x %.1f um (same area, %.2f : 1 tall)" $width_for_target $height_for_target \
+  [expr {$height_for_target / $width_for_target}]]
+puts $handle [format "rows         south %.3f, north %.3f um" $south_row $north_row]
+puts $handle [format "spine        %.3f to %.3f um" $spine_bottom $spine_top]
+set first [lindex $gaps 0]
+puts $handle [format "memories     y %.3f to %.3f um" [expr {double([lindex $first 2]) / $dbu}] [expr {double([lindex $first 3]) / $dbu}]]
+puts $handle "pin gaps     [join [lmap box $gaps {format "%.2f-%.2f" [expr {double([lindex $box 0]) / $dbu}] [expr {double([lindex $box 1]) / $dbu}]}] " "] um"
 close $handle
 
 # well taps, rows cut around the blocks
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x 2 -halo_width_y 2
 
-# pins: control and AXI4-Lite on the north edge in the channel between lanes 3 and 4,
-# streams at the spine on the west (in) and east (out) edges
-set centre [expr {$channel + 4 * ($tile_width + $channel) - $channel / 2}]
-place_pin -pin_name clk -layer M5 -location [list $centre $die_height] -pin_size {0.024 0.27} -force_to_die_boundary
-set_io_pin_constraint -region top:[expr {$centre - 2 * $tile_width}]-[expr {$centre + 2 * $tile_width}] \
+# Control and AXI4-Lite pins on the north edge, in the channel between lanes 3 and 4.
+# Streams enter on the west edge and leave on the east edge, both at the spine.
+set channel_west [expr {[lindex $column_x 3] + $tile_width}]
+set channel_east [lindex $column_x 4]
+set centre [snap [expr {($channel_west + $channel_east) / 2}] 0.048]
+place_pin -pin_name clk -layer M5 -location [list [expr {$centre + 0.012}] $die_height] -pin_size {0.024 0.27} -force_to_die_boundary
+set_io_pin_constraint -region top:[expr {$channel_west + 0.5}]-[expr {$channel_east - 0.5}] \
   -pin_names [get_ports {rst_n axil_rst_n axil_phase scan_en scan_in* scan_out* s_axil_*}]
-set_io_pin_constraint -region left:$spine_bottom-[expr {$spine_bottom + $spine}] -pin_names [get_ports {s_axis_*}]
-set_io_pin_constraint -region right:$spine_bottom-[expr {$spine_bottom + $spine}] -pin_names [get_ports {m_axis_*}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096
+set_io_pin_constraint -region left:$spine_bottom-$spine_top -pin_names [get_ports {s_axis_*}]
+set_io_pin_constraint -region right:$spine_bottom-$spine_top -pin_names [get_ports {m_axis_*}]
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
 
 write_db $::env(OUT_DIR)/2_floorplan.odb

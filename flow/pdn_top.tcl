@@ -17,7 +17,10 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# Each M5 to M8 stack leaves an M6 landing as tall as the M8 strap, which cuts every M6 track
+# across it, and M6 is the only free horizontal layer over the memories. Two rows of cuts keep
+# the landings short. The stack's default V6 cuts stand 34 nm apart where the deck wants 45.
+add_pdn_connect -grid core -layers {M5 M8} -max_rows 2 -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 # The default via arrays between M8 and M9 break the deck's cut spacing.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
