@@ -177,7 +177,7 @@ clean-top:
 	rm -rf $(TOP)
 
 # model, cases and the sign-off command's early groups
-.PHONY: model cases bench mutants early check-floorplan ci
+.PHONY: model cases bench coverage early check-floorplan ci
 
 model:
 	python3 -m pytest -q tests
@@ -186,10 +186,10 @@ cases:
 	python3 model/gen_cases.py
 
 bench:
-	signoff run signoff/sre_tile.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/tile_bench
-	signoff run signoff/sre_top.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/top_bench
+	signoff run signoff/sre_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/ci/tile_bench
+	signoff run signoff/sre_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/ci/top_bench
 
-mutants:
+coverage:
 	signoff run signoff/sre_tile.toml --only mutants,coverage -j $(THREADS) --out $(BUILD)/ci/tile_mutants
 	signoff run signoff/sre_top.toml --only mutants,coverage -j $(THREADS) --out $(BUILD)/ci/top_mutants
 

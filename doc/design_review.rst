@@ -6,7 +6,10 @@ requirements and the plan, and a second review of the plan followed. Each row
 gives the failing case that was shown, its severity, the fix now in the
 specification, and the bench run (``+test=NAME`` of the top-level testbench),
 assertion or flow run that covers it. The Status column says whether that
-coverage has been run on the current RTL.
+coverage has been run on the current RTL. A run that passes shows that the fix
+holds. Only S1 has also been seen to fail with its fix taken out (the stream
+control's unit bench deadlocked against a receiver that waits for TVALID),
+so the other runs are not yet shown to catch the fault they cover.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +29,7 @@ coverage has been run on the current RTL.
        next swath waits, and is idle once the last beat is in the output FIFO.
      - ``workload`` (16 pixels per cycle, no input stall), ``registers``
        (``single_swath`` ended by clearing ``ENABLE``)
-     - see runs/
+     - passes on the RTL
    * - R2
      - ROWS = 1, row 0 all 255, THRESH = 16, BLUR4 = 64, tap +1 = 128: rows
        outside the swath classified as edges and gave 3052 instead of 1020.
@@ -36,7 +39,7 @@ coverage has been run on the current RTL.
        are not valid or belong to another swath, and pixels beyond the row
        ends.
      - ``registers`` (``edge_example``), ``short_swaths``, ``resets``
-     - see runs/
+     - passes on the RTL
    * - R3
      - The tiles took the advance through one more register than the top. One
        stall lost a tile result and repeated the next.
@@ -44,7 +47,7 @@ coverage has been run on the current RTL.
      - One decision, registered once per group of stages, drives the top's
        clock gates and the tiles' ``adv`` ports in the same cycle.
      - ``backpressure`` runs, and the freeze assertion in the sequencer
-     - see runs/
+     - passes on the RTL
    * - R4
      - The SRAM's read data is not held across a frozen edge, so a stall
        between a read and its write-back wrote unknown data.
@@ -53,7 +56,7 @@ coverage has been run on the current RTL.
        access. The project's macro model scrambles ``rd_out`` after any edge
        that is not a read.
      - ``backpressure`` and ``bubbles`` on the scrambling model
-     - see runs/
+     - passes on the RTL
    * - R5
      - A BLUR change at the next swath start reached the previous swath's last
        segments, a kernel write hit the memory while renders still read it,
@@ -64,7 +67,7 @@ coverage has been run on the current RTL.
        copying the registers at once, kernel access only while idle.
      - ``short_swaths`` (configuration with and without ``APPLY``),
        ``registers`` (SLVERR while busy)
-     - see runs/
+     - passes on the RTL
    * - R6
      - A two-entry skid buffer gave two thirds of a beat per cycle, and
        deciding ahead of data let a tvalid bubble enter as a segment.
@@ -72,14 +75,14 @@ coverage has been run on the current RTL.
      - An 8-beat input FIFO, advances only on beats already in it, and
        ``s_axis_tready`` from a flop.
      - ``bubbles``, ``workload``
-     - see runs/
+     - passes on the RTL
    * - R7
      - A reset in mid-swath, or one short row, shifted every later swath.
      - high
      - The engine frames on TUSER and TLAST, pads short rows, discards long
        tails and stray beats, and sets sticky error bits.
      - ``framing``, ``resets``
-     - see runs/
+     - passes on the RTL
    * - R8
      - The divider's toggle flop had no defined start. Resetting it would stop
        ``axil_clk`` while the AXI4-Lite domain runs.
@@ -87,7 +90,7 @@ coverage has been run on the current RTL.
      - The divider is never reset. Its phase is reported on ``axil_phase``,
        which the bench follows, and gate runs start from random states.
      - ``reset_min`` (random starts, both phases), sign-off gate simulation
-     - see runs/
+     - passes on the RTL
    * - R9
      - Spine flops at 330 ps and tile flops at 550 ps gave about -155 ps of
        hold on window bits at SS.
@@ -112,27 +115,28 @@ coverage has been run on the current RTL.
      - Coverage and strength grouped by die half, class and kernel memories at
        the centre, no M6 straps over the spine.
      - top global route congestion map
-     - not run yet (placement only)
+     - run at placement: 1,304 overflows remain, most in the spine under the
+       kernel memories (open, see runs/)
    * - C1
      - At the centre position only one of two tap-0 values was selected.
      - low
      - The class selects one of eight tap-0 values.
      - ``classes`` and the model tests
-     - see runs/
+     - passes on the RTL
    * - C2
      - A second fan-out register in the decision path would break the four
        cycle freeze.
      - low
      - One fan-out register only.
      - freeze assertion
-     - see runs/
+     - passes on the RTL
    * - S1
      - A receiver that waits for TVALID before raising TREADY deadlocks an
        engine that needs tready to advance while its output FIFO is empty.
      - high
      - While the output FIFO is empty, tready does not hold the engine.
      - ``backpressure`` (receiver waiting for TVALID)
-     - see runs/
+     - passes on the RTL
    * - S2
      - Writes made after ``APPLY`` leaked into the configuration copied at the
        next swath start.
@@ -140,7 +144,7 @@ coverage has been run on the current RTL.
      - ``APPLY`` copies all configuration registers into a snapshot at once.
        The swath start copies the snapshot.
      - ``short_swaths`` (BLUR written without ``APPLY`` during a swath)
-     - see runs/
+     - passes on the RTL
    * - S3
      - With two shadow sets, back-to-back one-row swaths rendered the first
        swath with the third swath's configuration.
@@ -148,7 +152,7 @@ coverage has been run on the current RTL.
      - Five shadow sets, tags modulo 5.
      - ``short_swaths`` (swaths of one to three rows, each with its own
        configuration)
-     - see runs/
+     - passes on the RTL
    * - S4
      - A synchronous reset could not clear valid tags of a frozen stage whose
        clock gate stayed closed.
@@ -156,7 +160,7 @@ coverage has been run on the current RTL.
      - The top's stage clock gates are forced open while the core domain is in
        reset.
      - ``resets`` (``rst_n`` during a long freeze)
-     - see runs/
+     - passes on the RTL
    * - S5
      - After an early TUSER, the old swath's last rows used the new swath's
        rows as their neighbours, since the mask compared rows with ``ROWS``.
@@ -164,4 +168,4 @@ coverage has been run on the current RTL.
      - Rows are masked by swath tag, not by ``ROWS``. The interrupted row is
        padded to 128 beats first.
      - ``framing``
-     - see runs/
+     - passes on the RTL

@@ -25,6 +25,9 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 
+# setup repair: sizing, buffering and swaps to LVT (SLVT stays out of the libraries)
+repair_timing -setup -repair_tns 100
+
 # detailed placement
 detailed_placement
 optimize_mirroring
