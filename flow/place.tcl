@@ -26,7 +26,9 @@ estimate_parasitics -placement
 repair_design
 
 # setup repair: sizing, buffering and swaps to LVT (SLVT stays out of the libraries)
-repair_timing -setup -repair_tns 100
+# scan_en is held again first, or the repair spends itself on shift paths into every SE pin.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 20 -repair_tns 100
 
 # detailed placement
 detailed_placement

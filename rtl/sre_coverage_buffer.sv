@@ -67,6 +67,13 @@ module sre_coverage_buffer
   assign address_even = write_even ? write_segment[6:1] : read_segment[6:1];
   assign address_odd = write_odd ? write_segment[6:1] : read_segment[6:1];
 
+  // write_segment trails read_segment by one advance, and both sit at 127 after reset, so an odd-bank read
+  // finds the same word address on either arm of the select
+  odd_read_address : assert property (
+    @(posedge clk)
+    (memory_west || memory_east) && read_segment[0] |-> write_segment[6:1] == read_segment[6:1]
+  );
+
   // banks
   logic [255:0] read_even_west;
   logic [255:0] read_odd_west;

@@ -7,6 +7,8 @@ module sre_orient_buffer
 (
   input  logic                                  clk,
   input  logic                                  scan_en,
+  input  logic                                  advance_west,
+  input  logic                                  advance_east,
   input  logic                                  memory_west,
   input  logic                                  memory_centre,
   input  logic                                  memory_east,
@@ -123,26 +125,64 @@ module sre_orient_buffer
   );
 
   // rows r-1 (tiles) to r-5 (oldest slot) of the column being written next
+  // The bank select reaches every lane, so each die half loads its own copy of write_segment[0] at the same
+  // advance as the segment records. A single select spanning the die missed setup at the window registers.
+  logic west_clk;
+  logic east_clk;
+  logic odd_west;
+  logic odd_east;
+
+  sre_clock_gate u_west_gate (
+    .clk         (clk),
+    .enable      (advance_west),
+    .test_enable (scan_en),
+    .gated_clk   (west_clk)
+  );
+
+  sre_clock_gate u_east_gate (
+    .clk         (clk),
+    .enable      (advance_east),
+    .test_enable (scan_en),
+    .gated_clk   (east_clk)
+  );
+
+  always_ff @(posedge west_clk) begin
+    odd_west <= read_segment[0];
+  end
+
+  always_ff @(posedge east_clk) begin
+    odd_east <= read_segment[0];
+  end
+
   logic [255:0] word_west;
   logic [255:0] word_east;
-  logic [255:0] word_class;
+  logic [255:0] class_west;
+  logic [255:0] class_east;
 
-  assign word_west = write_segment[0] ? read_str_odd_west : read_str_even_west;
-  assign word_east = write_segment[0] ? read_str_odd_east : read_str_even_east;
-  assign word_class = write_segment[0] ? read_cls_odd : read_cls_even;
+  assign word_west = odd_west ? read_str_odd_west : read_str_even_west;
+  assign word_east = odd_east ? read_str_odd_east : read_str_even_east;
+  assign class_west = odd_west ? read_cls_odd : read_cls_even;
+  assign class_east = odd_east ? read_cls_odd : read_cls_even;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       rows[0][ORIENT_BITS*lane +: ORIENT_BITS] = classified[lane];
       for (int slot = 0; slot < 4; slot++) begin
-        rows[slot+1][ORIENT_BITS*lane + STRENGTH_BITS +: CLASS_BITS] = word_class[CLASS_ROW_BITS*slot + CLASS_BITS*lane +: CLASS_BITS];
         if (in_east(lane)) begin
+          rows[slot+1][ORIENT_BITS*lane + STRENGTH_BITS +: CLASS_BITS] = class_east[CLASS_ROW_BITS*slot + CLASS_BITS*lane +: CLASS_BITS];
           rows[slot+1][ORIENT_BITS*lane +: STRENGTH_BITS] = word_east[HALF_BITS*slot + STRENGTH_BITS*half_position(lane) +: STRENGTH_BITS];
         end else begin
+          rows[slot+1][ORIENT_BITS*lane + STRENGTH_BITS +: CLASS_BITS] = class_west[CLASS_ROW_BITS*slot + CLASS_BITS*lane +: CLASS_BITS];
           rows[slot+1][ORIENT_BITS*lane +: STRENGTH_BITS] = word_west[HALF_BITS*slot + STRENGTH_BITS*half_position(lane) +: STRENGTH_BITS];
         end
       end
     end
   end
+
+  // the copies follow the records outside scan shift
+  bank_copies : assert property (
+    @(posedge clk) disable iff (scan_en || $isunknown(write_segment[0]))
+    (odd_west == write_segment[0]) && (odd_east == write_segment[0])
+  );
 
 endmodule

@@ -48,22 +48,25 @@ module sre_orient_window
   );
 
   // Shadow set of the column that enters the window at the next advance. The blur follows it through two
-  // more stages so that the copies hold the set of the window's centre column.
-  logic [7:0] thresh;
+  // more stages so that the copies hold the set of the window's centre column. THRESH has a copy per die
+  // half because it reaches the edge test of every lane.
+  logic [7:0] thresh_west;
+  logic [7:0] thresh_east;
   logic [RWIN_BLUR_BITS-1:0] blur_next;
   logic [RWIN_BLUR_BITS-1:0] blur_middle;
 
   always_ff @(posedge centre_clk) begin
-    thresh <= shadow_thresh;
     blur_next <= shadow_blur;
     blur_middle <= blur_next;
   end
 
   always_ff @(posedge west_clk) begin
+    thresh_west <= shadow_thresh;
     blur_west <= blur_middle;
   end
 
   always_ff @(posedge east_clk) begin
+    thresh_east <= shadow_thresh;
     blur_east <= blur_middle;
   end
 
@@ -75,8 +78,10 @@ module sre_orient_window
       for (int lane = 0; lane < LANES; lane++) begin
         logic [ORIENT_BITS-1:0] pixel;
         logic kept;
+        logic [7:0] thresh;
         pixel = rows[4-row][ORIENT_BITS*lane +: ORIENT_BITS];
         kept = next_record[5*(5-row)+4] && (next_record[5*(5-row) +: 3] == next_record[15 +: 3]);
+        thresh = (lane >= 4 && lane < 12) ? thresh_east : thresh_west;
         entering[row][ORIENT_BITS*lane +: ORIENT_BITS] = (kept && pixel[STRENGTH_BITS-1:0] >= thresh) ? pixel : '0;
       end
     end

@@ -1,7 +1,8 @@
 // Output FIFO of eight beats and the m_axis ports.
-// The FIFO shifts towards entry 0 on every pop, so the ports come straight from the flops of entry 0 and
-// m_axis_tvalid from its own flop. The level is decoded for the advance decision together with a registered
-// m_axis_tready.
+// The oldest beat sits in a port register that drives m_axis directly, and up to seven more wait in a ring
+// with a read and a write pointer. m_axis_tready arrives late from outside, so it only reaches the clock-gate
+// enables, the pointers, the level and tvalid, never a data select. The level is decoded for the advance
+// decision together with a registered m_axis_tready.
 module sre_stream_out
   import sre_pkg::*;
 (
@@ -31,6 +32,7 @@ module sre_stream_out
 );
 
   localparam int DEPTH = 8;
+  localparam int RING = DEPTH - 1;
   localparam int BEAT_BITS = LANES * INTENSITY_BITS + 2;
 
   logic [3:0] level;
@@ -40,24 +42,32 @@ module sre_stream_out
   assign push = push_advance & out_valid;
   assign pop = m_axis_tvalid & m_axis_tready;
 
-  // storage, entry 0 at the ports
-  logic [BEAT_BITS-1:0] entry [DEPTH + 1];
+  // A beat goes straight to the port register when the ring is empty and the port is free.
   logic [BEAT_BITS-1:0] beat_in;
+  logic ring_holds;
+  logic port_free;
+  logic port_load;
+  logic ring_read;
+  logic ring_write;
 
   assign beat_in = {out_first, out_last, out_data};
-  assign entry[DEPTH] = beat_in;
+  assign ring_holds = (level > 4'd1);
+  assign port_free = !m_axis_tvalid | m_axis_tready;
+  assign port_load = port_free & (ring_holds | push);
+  assign ring_read = port_free & ring_holds;
+  assign ring_write = push & !(port_free & !ring_holds);
 
-  for (genvar k = 0; k < DEPTH; k++) begin : slot
+  // ring
+  logic [2:0] read_pointer;
+  logic [2:0] write_pointer;
+  logic [BEAT_BITS-1:0] ring [RING];
+
+  for (genvar k = 0; k < RING; k++) begin : slot
     logic slot_clk;
-    logic load;
-    logic fill;
-
-    assign load = (pop & (level > k)) | (push & (level == k));
-    assign fill = push & (pop ? (level == k + 1) : (level == k));
 
     sre_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (ring_write & (write_pointer == 3'(k))),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -65,17 +75,36 @@ module sre_stream_out
     logic [BEAT_BITS-1:0] beat_q;
 
     always_ff @(posedge slot_clk) begin
-      beat_q <= fill ? beat_in : entry[k + 1];
+      beat_q <= beat_in;
     end
 
-    assign entry[k] = beat_q;
+    assign ring[k] = beat_q;
   end
 
-  assign m_axis_tuser = entry[0][BEAT_BITS-1];
-  assign m_axis_tlast = entry[0][BEAT_BITS-2];
-  assign m_axis_tdata = entry[0][BEAT_BITS-3:0];
+  function automatic logic [2:0] next_slot(logic [2:0] pointer);
+    return (pointer == 3'(RING - 1)) ? 3'd0 : pointer + 3'd1;
+  endfunction
 
-  // level
+  // port register
+  logic port_clk;
+  logic [BEAT_BITS-1:0] port_beat;
+
+  sre_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_beat <= ring_holds ? ring[read_pointer] : beat_in;
+  end
+
+  assign m_axis_tuser = port_beat[BEAT_BITS-1];
+  assign m_axis_tlast = port_beat[BEAT_BITS-2];
+  assign m_axis_tdata = port_beat[BEAT_BITS-3:0];
+
+  // level and pointers
   logic [3:0] level_next;
 
   assign level_next = level + {3'd0, push} - {3'd0, pop};
@@ -84,9 +113,17 @@ module sre_stream_out
     if (core_rst) begin
       level <= 4'd0;
       m_axis_tvalid <= 1'b0;
+      read_pointer <= 3'd0;
+      write_pointer <= 3'd0;
     end else begin
       level <= level_next;
       m_axis_tvalid <= (level_next != 4'd0);
+      if (ring_read) begin
+        read_pointer <= next_slot(read_pointer);
+      end
+      if (ring_write) begin
+        write_pointer <= next_slot(write_pointer);
+      end
     end
   end
 
@@ -102,6 +139,20 @@ module sre_stream_out
   no_overflow : assert property (
     @(posedge clk) disable iff (core_rst)
     push && !pop |-> level != 4'd8
+  );
+
+  // The ring pointers meet exactly when the ring is empty or full.
+  ring_pointers : assert property (
+    @(posedge clk) disable iff (core_rst)
+    (read_pointer == write_pointer) == ((level < 4'd2) || (level == 4'd8))
+  );
+
+  // The freeze rule holds level + advance in flight + registered tready to 3 at most, so at most two beats wait
+  // in the ring and out_at_7 never rises. Checked as an induction step that reset also enters.
+  level_bound : assert property (
+    @(posedge clk)
+    core_rst || ((m_axis_tvalid == (level != 4'd0)) && (level + push_advance + out_ready <= 3))
+    |=> (m_axis_tvalid == (level != 4'd0)) && (level + push_advance + out_ready <= 3)
   );
 
 endmodule

@@ -276,6 +276,8 @@ module sre_top
   sre_orient_buffer u_orient_buffer (
     .clk           (clk),
     .scan_en       (scan_en),
+    .advance_west  (adv_stage[0]),
+    .advance_east  (adv_stage[2]),
     .memory_west   (adv_mem[0]),
     .memory_centre (adv_mem[1]),
     .memory_east   (adv_mem[2]),

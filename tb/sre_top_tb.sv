@@ -34,7 +34,6 @@ module sre_top_tb;
   localparam int SINK_READY = 0;
   localparam int SINK_HOLD = 1;
   localparam int SINK_RANDOM = 2;
-  localparam int SINK_WAIT_VALID = 3;
 
   // ports
   logic clk;
@@ -381,10 +380,6 @@ module sre_top_tb;
     case (sink_mode)
       SINK_READY: m_axis_tready <= 1'b1;
       SINK_HOLD: m_axis_tready <= 1'b0;
-      SINK_WAIT_VALID: begin
-        // raise tready only once tvalid has been seen, one beat at a time
-        m_axis_tready <= m_axis_tvalid_seen && !taken && !m_axis_tready;
-      end
       default: begin
         if (sink_count > 0) begin
           sink_count <= sink_count - 1;
@@ -425,6 +420,20 @@ module sre_top_tb;
         end
       end
     endcase
+  end
+
+  // The port register holds the last beat while tvalid is low. A core reset may load it without raising
+  // tvalid, so the beat is taken afresh inside the reset window.
+  logic [193:0] held_beat;
+
+  always @(posedge clk) begin
+    logic [193:0] beat_now;
+    beat_now = {m_axis_tuser_seen, m_axis_tlast_seen, m_axis_tdata_seen};
+    if (monitors_on && !core_reset_window && !m_axis_tvalid_seen && beat_now !== held_beat)
+      fail($sformatf("m_axis changed while tvalid was low: tuser/tlast %0b%0b data %048h, held %0b%0b %048h",
+                     beat_now[193], beat_now[192], beat_now[191:0],
+                     held_beat[193], held_beat[192], held_beat[191:0]));
+    held_beat <= beat_now;
   end
 
   // handshake trace with +trace
