@@ -115,7 +115,7 @@ so the other runs are not yet shown to catch the fault they cover.
      - Coverage and strength grouped by die half, class and kernel memories at
        the centre, no M6 straps over the spine.
      - top global route congestion map
-     - run at placement: 1,304 overflows remain, most in the spine under the
+     - run at placement: 1,145 overflows remain, most in the spine under the
        kernel memories (open, see runs/)
    * - C1
      - At the centre position only one of two tap-0 values was selected.

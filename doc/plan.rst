@@ -343,3 +343,73 @@ Clock gates (``sre_clock_gate`` around ``ICGx1_ASAP7_75t_R``), SRAMs
 muxed-D with the kit's scan flops, inserted after synthesis by the project's
 own scripts. Each tile has one chain, and top chain k runs through the top's
 flops nearest ``u_tile_k`` and then through that tile.
+
+Pipeline depth
+--------------
+
+The spine takes 14 advances from the input stage register (the column that an
+advance took from the input FIFO) to the output register, and the push into
+the output FIFO is one more, so D = 15. The tile's classification takes 3
+register stages from its pins to ``cls_out`` and rendering takes 5.
+
+=====  ====================================================================
+Step   What happens to the column taken at advance j, at advance j + step
+=====  ====================================================================
+1      coverage bank of the segment's parity read, the new row staged
+2      that bank written with the shifted word, gradient rows r-2 to r staged
+3-4    gradient window complete in the spine, tile input register loaded
+6      ``cls_out`` valid, orientation banks read, THRESH and blur of the
+       render row's set loaded
+7      orientation banks written, masked orientation window and kernel set
+       read
+8      render window complete (coverage, orientation, kernel set, blur)
+9      tile render input register loaded
+13     ``pix_out`` valid
+14     output register loaded with the row record of row r-3
+=====  ====================================================================
+
+The sequencer decides between a flush and the next swath at the first decision
+of the row after a swath's last beat, which gives the next swath's first beat
+one more cycle to arrive. At full rate the input FIFO holds two beats, one of
+them not yet taken. The first swath after a reset gets tag 1.
+
+The output FIFO is a port register followed by a ring of seven entries, so
+``m_axis_tready`` reaches only the pointers and clock-gate enables. Under the
+freeze rule its level never exceeds 3.
+
+Floorplan
+---------
+
+The die has a horizontal spine with eight tiles north of it (lanes 0 to 7
+from west to east) and eight south (lanes 15 to 8, mirrored about the x axis),
+so every tile's pin edge faces the spine, lane 7 faces lane 8 and lane 0 faces
+lane 15. Channels between tiles are 10 um. The spine holds the twelve SRAMs in
+one row, in pairs whose pin edges face a shared 10 um gap: the west-half
+memories under the west tiles, class and kernel memories at the centre, the
+east-half memories under the east tiles. Logic bands of about 16 um run above
+and below the SRAMs. Coverage pins are on the west edge at the spine, intensity
+pins on the east edge, and AXI4-Lite, ``clk``, resets, ``axil_phase`` and scan
+on the north edge in the channel between lanes 3 and 4. The tiles use M1 to M6.
+The top routes up to M7, and M8 and M9 carry power. No supply strap runs on M6
+over the spine, which keeps M6 for the east-west buses.
+
+Sizes
+~~~~~
+
+The tile outline comes from its synthesized cell area at 58% utilization. At
+five taps the tile synthesizes to 13,336 cells on 2,008 um2, so its core is
+48.1 x 72.1 um and its die 50.2 x 74.3 um. Its aspect is 1.5, because at 2.2
+the 400 kernel-tap pins did not fit on the pin edge with the current pin
+placement. The top
+die is then 8 x 50.2 um plus seven channels and margins wide and two tile rows
+plus an 80 um spine tall: 491.6 x 267.8 um, 1.84:1. A tile of the same area
+shaped 43.3 x 86.1 um would give 1.5:1, which needs more of its pins on the
+side edges. The outline is fixed at RTL freeze.
+
+Power
+~~~~~
+
+Tiles have M1 and M2 rails and M5 and M6 straps, with supply pins on M6. The
+top adds M5 straps over the spine that reach the SRAMs' M4 pins, M7 straps
+that land on the tiles' M6 pins, and M8 and M9 straps. The 3% static drop is
+shared as 1% in the tile and 2% in the top, with 2 mW for each SRAM.
