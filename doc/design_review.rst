@@ -7,9 +7,10 @@ gives the failing case that was shown, its severity, the fix now in the
 specification, and the bench run (``+test=NAME`` of the top-level testbench),
 assertion or flow run that covers it. The Status column says whether that
 coverage has been run on the current RTL. A run that passes shows that the fix
-holds. Only S1 has also been seen to fail with its fix taken out (the stream
-control's unit bench deadlocked against a receiver that waits for TVALID),
-so the other runs are not yet shown to catch the fault they cover.
+holds. For R2, R5, S1, S3, S4 and S5 the covering run was also built once with
+the fix taken out of a copy of the RTL, and it failed (run record "Review
+findings with their fixes removed"). The other rows are not yet shown to catch
+the fault they cover.
 
 .. list-table::
    :header-rows: 1

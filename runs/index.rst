@@ -67,4 +67,7 @@ Records:
   fixes that followed, and the setup repair in the flow (trial-top-1,
   trial-top-2, trial-tile-2).
 
+- review_faults.rst: the covering bench runs of six review findings, each
+  failing on a copy of the RTL with that fix taken out.
+
 Excerpts of the reports of the latest runs are in tile/ and top/.

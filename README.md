@@ -97,8 +97,8 @@ Known weaknesses:
   `odd_read_address`) and the output FIFO's full flag (`rtl/sre_stream_out.sv`,
   assertion `level_bound`: the level never exceeds 3). The room rule of the
   advance decision therefore never acts, and no test can show its loss.
-- Only one review finding (the receiver that waits for TVALID) has been seen to
-  fail with its fix removed. The other runs show that the fixes hold.
+- Six review findings (R2, R5, S1, S3, S4, S5) have been seen to fail with
+  their fix removed; for the others the runs show only that the fixes hold.
 - The bench does not test a W1C write meeting a new error in the same cycle,
   APPLY and a first beat on the same edge, ROWS = 0, scan, or profile taps
   other than five.
