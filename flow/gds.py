@@ -1,5 +1,6 @@
 """Stream a routed DEF to GDS with the cell layouts merged in."""
 import argparse
+import os
 import re
 import sys
 
@@ -16,11 +17,17 @@ parser.add_argument("--empty", default="")
 args = parser.parse_args()
 
 # The kit's layer map, with every LEF named by its full path: the technology's own LEF paths count
-# from the DEF's folder, and a via LEF that isn't found is dropped with only a warning.
+# from the DEF's folder, and a via LEF that isn't found is dropped with only a warning. Relative
+# paths count from there too, so a block's LEF given as build/... was lost and its mirrored
+# instances were placed as if it had no height.
+missing = [path for path in args.lef + args.gds if not os.path.isfile(path)]
+if missing:
+    sys.exit(f"not found: {' '.join(missing)}")
+
 technology = kdb.Technology()
 technology.load(args.lyt)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = args.lef
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
 options.lefdef_config.read_lef_with_def = False
 
 layout = kdb.Layout()
