@@ -87,6 +87,7 @@ top_libs = $(call cell_libs,$(1)) $(SRAM_LIB) $(TILE)/sre_tile_$(1).lib
 # comes from the fast corner against slow data, which showed -330 ps setup and 7,363 hold buffers
 # that one corner at a time does not see.
 top_env = DESIGN=sre_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TOP_LAYER=M7 CONGESTION_ITERATIONS=8 GLOBAL_ROUTE_REPAIR=3 ECO_REPAIR=design ECO_VT=1 ECO_HOLD_MARGIN=10 \
+  ECO_SLEW_MARGIN=25 ECO_CAP_MARGIN=15 ECO_SETUP_MARGIN=25 \
   GATE_FANOUT=$(TOP_GATE_FANOUT) GATE_CELL=ICGx4_ASAP7_75t_L CLOCK_VT=L \
   CLOCK_LEVELS="6 BUFx8 4 BUFx12f" TRUNK_LEVELS="2 BUFx24 2 BUFx24 2 BUFx24" \
   TILE_TIMING_REPORT=$(TILE)/reports/final_SS.txt DELAY_STAGE=15 MAX_CLOCK_WIRE=60 GATE_SPAN=20 \
@@ -219,8 +220,9 @@ $(TOP)/reports/congestion.png: $(TOP)/reports/congestion.csv $(TOP)/5_place.def 
 top-bumps: $(TOP)/4_pdn.odb flow/bumps.tcl
 	$(top_env) IN_DB=$< BUMPS_TOML=signoff/sre_top.bumps.toml $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/bumps.log flow/bumps.tcl
 
-$(TOP)/6_cts.odb: $(TOP)/5_place.odb $(TILE)/reports/final_SS.txt flow/cts.tcl flow/geometry.tcl $(TOP_SDC)
-	$(top_env) IN_DB=$< OUT_DB=$@ $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/6_cts.log flow/cts.tcl
+$(TOP)/6_cts.odb: $(TOP)/5_place.odb $(TILE)/reports/final_SS.txt flow/cts.tcl flow/chain_ends.tcl flow/hold_ff.tcl flow/geometry.tcl $(TOP_SDC)
+	$(top_env) IN_DB=$< OUT_DB=$(TOP)/6_cts_ss.odb $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/6_cts.log flow/cts.tcl
+	$(top_env) CORNER=FF FF_HOLD_MARGIN=15 IN_DB=$(TOP)/6_cts_ss.odb OUT_DB=$@ $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/6_hold_ff.log flow/hold_ff.tcl
 
 $(TOP)/9_fill.odb: $(TOP)/6_cts.odb flow/route.tcl $(TOP_SDC)
 	$(top_env) IN_DB=$< $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/7_route.log flow/route.tcl

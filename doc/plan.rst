@@ -362,8 +362,8 @@ clock gate passes every pulse through its test enable, so every flop sees
 Clock gates (``sre_clock_gate`` around ``ICGx1_ASAP7_75t_R``), SRAMs
 (``sre_sram``) and synchronizers (``sre_sync``) sit behind wrappers. Scan is
 muxed-D with the kit's scan flops, inserted after synthesis by the project's
-own scripts. Each tile has one chain, and top chain k runs through the top's
-flops nearest ``u_tile_k`` and then through that tile.
+own scripts. Each tile has one chain, and top chain k runs through ``u_tile_k``
+and then through the top's flops nearest that tile.
 
 Clock trees
 ~~~~~~~~~~~
@@ -397,19 +397,29 @@ top-to-tile transfers see no skew from the tile's own tree.
 
 The repair stages of the tile load SS and FF together. The top's repairs load SS
 alone, because with several corners in one session the divided clock's
-capture latency comes from FF against data from SS.
+latency up to its gate comes from the other corner. After the tree, one
+session with FF alone repairs hold with a 15 ps margin, which covers the paths
+between ``clk`` and ``axil_clk`` that the routed ECO (SS and FF together) leaves
+out.
 
 Scan
 ~~~~
 
 Every flop becomes an ``SDFH`` scan flop after synthesis. The chains are stitched
 by location after global placement: the tile's one chain runs through its flops
-in a serpentine of 5 um columns, and top chain k runs through the spine's flops
-nearest ``u_tile_k`` (those on ``axil_clk`` first), then through the tile. A
+in a serpentine of 5 um columns. Top chain k enters ``u_tile_k`` at
+``scan_in[k]``, leaves it at the tile's ``scan_out`` and runs on through the
+spine's flops nearest that tile (those on ``axil_clk`` first) to ``scan_out[k]``.
+The tiles' scan pins thus keep the nets of the synthesized netlist. A
 transparent-low lockup latch on the launching flop's clock sits wherever a top
-chain changes clock domain or enters its tile, because the tile's flops are
-clocked later than the spine's. A synchronizer's first stage is always followed
-by its second.
+chain changes clock domain. A synchronizer's first stage is always followed by
+its second.
+
+The last flop of a top chain drives ``scan_out[k]`` and so counts as a port
+register, whose clock arrival must lie within 5% of the period (45.5 ps) of
+the port registers' mean. Once the tree is built, that flop trades places in
+its chain with the flop whose arrival is nearest the mean of the registers on
+``clk`` (``flow/chain_ends.tcl``).
 
 Pipeline depth
 --------------
@@ -459,7 +469,7 @@ pins on the east edge, and AXI4-Lite, ``clk``, resets, ``axil_phase`` and
 ``scan_en`` on the north edge in the channel between lanes 3 and 4. The pins of
 chain k (``scan_in[k]``, ``scan_out[k]``) sit in the channel east of its tile's
 column, on the north edge for lanes 0 to 7 and on the south edge for lanes 8 to
-15, because the chain ends at the tile's ``scan_out``. The memories' pin gaps
+15, next to the tile where the chain starts and the spine flops where it ends. The memories' pin gaps
 are open to placement, so the logic at the memory pins sits in the gap and not
 in the logic bands, whose east-west tracks carry the kernel broadcast. The tiles
 use M1 to M6.
@@ -502,3 +512,14 @@ Tiles have M1 and M2 rails and M5 and M6 straps, with supply pins on M6. The
 top adds M5 straps over the spine that reach the SRAMs' M4 pins, M7 straps
 that land on the tiles' M6 pins, and M8 and M9 straps. The 3% static drop is
 shared as 1% in the tile and 2% in the top, with 2 mW for each SRAM.
+
+In the spine, current from the cells and the memories climbs M5 straps
+0.12 um wide to the M8 straps. With M8 at a 21.6 um pitch and M9 straps 1.6 um
+wide, run full-top-2 dropped 18.4 mV (2.63%) at the memories' pin gaps. Setting
+each layer's resistance near zero in turn, on that database and with sign-off's
+own drop script, showed the drop spread over M9 (5.8 mV), M5 (5.3 mV), the
+M5-to-M8 via stacks (3.9 mV) and M1 to M4 (3.7 mV). M8 now runs at 10.8 um,
+which halves the M5 runs and doubles the stacks, and M9 straps are 3.2 um wide.
+The same grid regenerated on that database dropped 11.1 mV (1.59%). The
+M5-to-M8 stacks keep two rows of cuts, so each landing blocks only two M6
+tracks.

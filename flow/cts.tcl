@@ -346,6 +346,9 @@ if {[info exists ::env(TREE_ONLY)]} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+if {$::env(DESIGN) eq "sre_top"} {
+  source $::env(FLOW_DIR)/chain_ends.tcl
+}
 
 # setup repair, scan shifting held off
 set instances_before [llength [[ord::get_db_block] getInsts]]

@@ -165,11 +165,14 @@ if {$::env(DESIGN) eq "sre_tile"} {
   $scan_out connect $last_net
   dict set chains 0 [list [llength $ordered] 0]
 } else {
-  # Chain k runs from scan_in[k] through the top's flops nearest u_tile_k, then through the tile.
+  # Chain k runs from scan_in[k] through u_tile_k, then through the top's flops nearest that tile,
+  # to scan_out[k]. The tiles' scan pins keep their synthesized nets, so the netlist compares with
+  # the RTL at every tile pin. A tile's flops see the clock near the top's mean arrival, so the step
+  # out of the tile gets no lockup latch, and hold repair with scan_en free covers it.
   set tile_pins {}
   foreach inst [$block getInsts] {
     if {[regexp {^u_tile_(\d+)$} [$inst getName] -> lane]} {
-      dict set tile_pins $lane [$inst findITerm scan_in]
+      dict set tile_pins $lane [$inst findITerm scan_out]
     }
   }
   if {[dict size $tile_pins] != 16} {
@@ -197,16 +200,17 @@ if {$::env(DESIGN) eq "sre_tile"} {
     }
     set ordered [concat [serpentine $axil [expr {5.0 * $dbu}]] [serpentine $core [expr {5.0 * $dbu}]]]
     set ordered [keep_synchronizers_together $ordered]
-    set port_net [[$block findBTerm "scan_in\[$lane\]"] getNet]
-    $pin disconnect
+    set port [$block findBTerm "scan_out\[$lane\]"]
+    set tile_net [$pin getNet]
+    if {$tile_net eq "NULL" || [$port getNet] ne $tile_net} {
+      error "u_tile_$lane/scan_out does not drive scan_out\[$lane\]"
+    }
     set lockups_before $lockup_count
     if {[llength $ordered]} {
-      lassign [connect_chain chain_$lane $port_net $ordered] last_net last_flop
-      set last_net [add_lockup $last_net [[$last_flop findITerm CLK] getNet] chain_${lane}_lockup_tile]
-    } else {
-      set last_net $port_net
+      lassign [connect_chain chain_$lane $tile_net $ordered] last_net last_flop
+      $port disconnect
+      $port connect $last_net
     }
-    $pin connect $last_net
     dict set chains $lane [list [llength $ordered] [expr {$lockup_count - $lockups_before}]]
   }
 }
