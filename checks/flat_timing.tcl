@@ -197,7 +197,8 @@ proc active_edge {pin} {
   set active ""
   while {[$edges has_next]} {
     set edge [$edges next]
-    if {[$edge role] eq "Reg Clk to Q"} {
+    # A lockup latch opens on its enable edge, which serves as its clock edge here.
+    if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
       set active [[lindex [$edge timing_arcs] 0] from_edge_name]
       break
     }
