@@ -85,9 +85,12 @@ top_libs = $(call cell_libs,$(1)) $(SRAM_LIB) $(TILE)/sre_tile_$(1).lib
 
 # The top repairs at SS alone: with several corners loaded, the divided clock's capture latency
 # comes from the fast corner against slow data, which showed -330 ps setup and 7,363 hold buffers
-# that one corner at a time does not see.
-top_env = DESIGN=sre_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TOP_LAYER=M7 CONGESTION_ITERATIONS=8 GLOBAL_ROUTE_REPAIR=3 ECO_REPAIR=design ECO_VT=1 ECO_HOLD_MARGIN=10 \
-  ECO_SLEW_MARGIN=25 ECO_CAP_MARGIN=15 ECO_SETUP_MARGIN=25 \
+# that one corner at a time does not see. The margins for slew, load and setup sit in the
+# global-route repair, which is followed by a full detailed route. The ECO keeps small ones, because
+# it routes the whole level again and did not converge after 4,568 changed cells.
+top_env = DESIGN=sre_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TOP_LAYER=M7 CONGESTION_ITERATIONS=8 GLOBAL_ROUTE_REPAIR=3 \
+  ROUTE_SLEW_MARGIN=20 ROUTE_CAP_MARGIN=10 \
+  ECO_REPAIR=design ECO_VT=1 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=5 ECO_SETUP_MARGIN=10 \
   GATE_FANOUT=$(TOP_GATE_FANOUT) GATE_CELL=ICGx4_ASAP7_75t_L CLOCK_VT=L \
   CLOCK_LEVELS="6 BUFx8 4 BUFx12f" TRUNK_LEVELS="2 BUFx24 2 BUFx24 2 BUFx24" \
   TILE_TIMING_REPORT=$(TILE)/reports/final_SS.txt DELAY_STAGE=15 MAX_CLOCK_WIRE=60 GATE_SPAN=20 \
@@ -147,7 +150,11 @@ $(TILE)/9_fill.odb: $(TILE)/6_cts.odb flow/route.tcl $(TILE_SDC)
 
 # last repair on the routed database
 $(TILE)/final.odb: $(TILE)/9_fill.odb flow/eco.tcl flow/eco_write.tcl $(TILE_SDC)
+	rm -f $(TILE)/eco_fallback.txt
 	$(tile_env) REPAIR_CORNERS="SS FF" IN_DB=$< $(OPENROAD) $(OR_FLAGS) -log $(TILE)/logs/10_eco.log flow/eco.tcl
+	if [ -e $(TILE)/eco_fallback.txt ]; then \
+	  $(tile_env) REPAIR_CORNERS="SS FF" ECO_REPAIR=0 ECO_REPORT=eco_vt.txt IN_DB=$< $(OPENROAD) $(OR_FLAGS) -log $(TILE)/logs/10_eco_vt.log flow/eco.tcl; \
+	fi
 	$(tile_env) $(OPENROAD) $(OR_FLAGS) -log $(TILE)/logs/10_eco_write.log flow/eco_write.tcl
 $(TILE)/final.def $(TILE)/final.v $(TILE)/sre_tile.spef: $(TILE)/final.odb
 
@@ -229,7 +236,11 @@ $(TOP)/9_fill.odb: $(TOP)/6_cts.odb flow/route.tcl $(TOP_SDC)
 
 # last repair on the routed database
 $(TOP)/final.odb: $(TOP)/9_fill.odb flow/eco.tcl flow/eco_write.tcl $(TOP_SDC)
+	rm -f $(TOP)/eco_fallback.txt
 	$(top_env) REPAIR_CORNERS="SS FF" ECO_SKIP_CLOCKS=axil_clk IN_DB=$< $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/10_eco.log flow/eco.tcl
+	if [ -e $(TOP)/eco_fallback.txt ]; then \
+	  $(top_env) REPAIR_CORNERS="SS FF" ECO_SKIP_CLOCKS=axil_clk ECO_REPAIR=0 ECO_REPORT=eco_vt.txt IN_DB=$< $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/10_eco_vt.log flow/eco.tcl; \
+	fi
 	$(top_env) $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/10_eco_write.log flow/eco_write.tcl
 $(TOP)/final.def $(TOP)/final.v $(TOP)/sre_top.spef: $(TOP)/final.odb
 

@@ -29,7 +29,7 @@ if {[info exists ::env(ECO_SKIP_CLOCKS)]} {
     set_false_path -to [get_clocks $clock]
   }
 }
-set report [stage_report eco.txt]
+set report [stage_report [expr {[info exists ::env(ECO_REPORT)] ? $::env(ECO_REPORT) : "eco.txt"}]]
 set handle [open $report w]
 puts $handle "before: setup wns [sta::format_time [sta::worst_slack_cmd max] 1] tns [sta::format_time [sta::total_negative_slack_cmd max] 1]"
 unset_case_analysis [get_ports scan_en]
@@ -93,8 +93,9 @@ if {!$met} {
 
   global_route -end_incremental
 
-  # Every signal wire is routed again from the updated guides: rerouting only the changed nets
-  # crashed the detailed router on a port net that a hold buffer had split.
+  # Every signal wire is routed again from the updated guides. Keeping the wires of untouched nets
+  # and routing only the changed ones stopped the detailed router on "pin not visited" guides and a
+  # connectivity break at a port net, with incremental guides and with a full global route alike.
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -102,7 +103,26 @@ if {!$met} {
       incr rerouted
     }
   }
-  detailed_route -output_drc [stage_report eco_drc.rpt] -droute_end_iter 64 -verbose 1
+  set drc_report [stage_report eco_drc.rpt]
+  detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
+
+  # A reroute that leaves violations is not used: the routed input database is kept, and a second
+  # session with ECO_REPAIR=0 swaps threshold voltages on it (see the Makefile). Twenty rounds
+  # bound the time of a reroute that does not converge.
+  if {![file exists $drc_report]} {
+    error "the detailed router wrote no $drc_report"
+  }
+  set drc_handle [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $drc_handle]]
+  close $drc_handle
+  puts $handle "$rerouted nets routed again, $violations violations left"
+  if {$violations} {
+    set fallback [open $::env(OUT_DIR)/eco_fallback.txt w]
+    puts $fallback "$violations violations after the reroute of $rerouted nets, see $drc_report"
+    close $fallback
+    close $handle
+    exit
+  }
 
   set fill {}
   foreach vt {R L} {

@@ -18,6 +18,12 @@ global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -congestion_re
 # Repair with global-route parasitics, scan shifting held off for setup and left free for hold.
 # GLOBAL_ROUTE_REPAIR gives the number of rounds. The route after a repair can detour a long net
 # that the repair had just buffered, so a later round runs while either check still misses.
+# The top repairs slew and capacitance with margins, because its detailed route lengthens long nets
+# beyond their global route and the ECO should find little left to mend.
+set design_margins {}
+if {[info exists ::env(ROUTE_SLEW_MARGIN)]} {
+  lappend design_margins -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+}
 for {set round 1} {$round <= $::env(GLOBAL_ROUTE_REPAIR)} {incr round} {
   estimate_parasitics -global_routing
   if {$round > 1} {
@@ -30,7 +36,7 @@ for {set round 1} {$round <= $::env(GLOBAL_ROUTE_REPAIR)} {incr round} {
       break
     }
   }
-  repair_design
+  repair_design {*}$design_margins
   repair_timing -setup -setup_margin 15 -repair_tns 100
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 6
