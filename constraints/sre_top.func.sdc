@@ -34,6 +34,10 @@ if {![info exists ::timing_view] || !$::timing_view} {
 }
 set_load 10 [all_outputs]
 
+# The tiles' timing models carry no slew limit on their pins, so the design-wide limit is what
+# keeps the repairs from leaving slow edges on the long nets into the tiles.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival clk]
 set axil_side [at_mean_arrival axil_clk]

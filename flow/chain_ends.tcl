@@ -20,23 +20,34 @@ proc is_buffer {inst} {
 }
 
 # Walk a chain back from its port: each element is a flop, the pin at which the chain leaves it
-# (the next SI, or the input of a buffer towards it) and its own SI pin.
+# (the next SI, or the input of a buffer towards it) and its own SI pin. A buffer that the repair put
+# on a flop's output can also feed that flop's functional loads, so the leaving pin moves up through
+# a buffer only while the buffer drives nothing but the chain.
 proc chain_tail {port depth} {
   set net [$port getNet]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
     error "[$port getName] has no port buffer"
   }
-  set forward [[$driver getInst] findITerm A]
+  set walk [[$driver getInst] findITerm A]
+  set forward $walk
+  set alone 1
   set tail {}
   while {[llength $tail] < $depth} {
-    set driver [[$forward getNet] getFirstOutput]
+    set net [$walk getNet]
+    set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       break
     }
     set inst [$driver getInst]
+    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
     if {[is_buffer $inst]} {
-      set forward [$inst findITerm A]
+      set walk [$inst findITerm A]
+      if {$alone && $loads == 1} {
+        set forward $walk
+      } else {
+        set alone 0
+      }
       continue
     }
     if {![is_scan_flop $inst]} {
@@ -44,7 +55,9 @@ proc chain_tail {port depth} {
     }
     set si [$inst findITerm SI]
     lappend tail [list $inst $forward $si]
+    set walk $si
     set forward $si
+    set alone 1
   }
   return $tail
 }
@@ -72,9 +85,11 @@ foreach port [$block getBTerms] {
   }
   set last_gap [expr {abs([clock_arrival $last] - $mean)}]
 
-  # A synchronizer's stage keeps its place, so no chain ends on a first stage.
+  # A synchronizer's stage keeps its place, so no chain ends on a first stage. The flop just before
+  # the last one is left out, because its way to the last one can pass a buffer that also feeds
+  # its functional loads.
   set best {}
-  for {set index 1} {$index < [llength $tail]} {incr index} {
+  for {set index 2} {$index < [llength $tail]} {incr index} {
     set inst [lindex $tail $index 0]
     if {[string match *meta* [$inst getName]] || [string match *sync* [$inst getName]] || [clock_arrival $inst] eq ""} {
       continue
@@ -97,17 +112,10 @@ foreach port [$block getBTerms] {
   foreach iterm [list $last_si $other_si $last_forward $other_forward] {
     $iterm disconnect
   }
-  if {[lindex $best 0] == 1 && $last_in eq $other_q} {
-    # neighbours: ... -> other -> last -> port becomes ... -> last -> other -> port
-    $last_si connect $other_in
-    $other_si connect $last_q
-    $last_forward connect $other_q
-  } else {
-    $last_si connect $other_in
-    $other_si connect $last_in
-    $other_forward connect $last_q
-    $last_forward connect $other_q
-  }
+  $last_si connect $other_in
+  $other_si connect $last_in
+  $other_forward connect $last_q
+  $last_forward connect $other_q
   puts $handle [format "chain %2d: %s (%.1f ps from the mean) takes the place of %s (%.1f ps)" $lane \
     [$other getName] [lindex $best 1] [$last getName] $last_gap]
 }

@@ -20,7 +20,14 @@ repair_tie_fanout -separation 0.5 [get_lib_pins */$::env(SCAN_TIE)/L]
 
 # port buffers
 # buffer_ports passes over inputs held by case analysis, so scan_en gets its buffer by hand.
-buffer_ports
+# OUTPUT_BUFFER names a stronger cell for the output ports. The tile's outputs drive the top's
+# wires to the spine, which loaded a BUFx2 with up to 28 fF in full-top-4 and gave a 172 ps slew.
+buffer_ports -inputs
+if {[info exists ::env(OUTPUT_BUFFER)]} {
+  buffer_ports -outputs -buffer_cell $::env(OUTPUT_BUFFER)
+} else {
+  buffer_ports -outputs
+}
 set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
 insert_buffer -net [$scan_enable getName] -buffer_cell BUFx4_ASAP7_75t_$::env(PRIMARY_VT) \
   -buffer_name scan_en_buffer -net_name scan_en_buffered

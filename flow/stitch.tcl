@@ -210,6 +210,8 @@ if {$::env(DESIGN) eq "sre_tile"} {
       lassign [connect_chain chain_$lane $tile_net $ordered] last_net last_flop
       $port disconnect
       $port connect $last_net
+      # The synthesized net keeps the port's name, which the written netlist would read as the port.
+      $tile_net rename "u_tile_${lane}_scan_out"
     }
     dict set chains $lane [list [llength $ordered] [expr {$lockup_count - $lockups_before}]]
   }

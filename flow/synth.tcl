@@ -39,8 +39,9 @@ scratchpad -set flatten.separator /
 # keep every clock gate, whether or not its enable looks constant
 setattr -set keep 1 t:ICG*
 
-synth -flatten -top $design -run :fine
-synth -top $design -run fine:check
+# -nofsm: a recoded state register has no partner in the RTL, and the RTL comparison fails on it
+synth -flatten -nofsm -top $design -run :fine
+synth -nofsm -top $design -run fine:check
 opt -purge
 
 # flops keep their register names for the equivalence check
