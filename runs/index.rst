@@ -101,6 +101,36 @@ router's violation count, and for a signed-off run also the sign-off deck's.
      - 153 (174 after repair)
      - 0 (router); deck fails on tile placement in the GDS
      - 7,335 um2 of cells, die 462.672 x 311.040 um
+   * - full-top-3
+     - eca17ae
+     - ``sre_top``
+     - ECO; its reroute stalled at 5,196 violations and was stopped
+     - -27.4 at global route, +25.1 in the ECO before its reroute
+     - not reached
+     - FF +15.0 after the tree (3,856 hold buffers)
+     - 166 (167 after repair)
+     - 0 (router, before the ECO)
+     - die 462.672 x 311.040 um
+   * - full-tile-3
+     - 99318da
+     - ``sre_tile``
+     - sign-off, SIGNOFF PASS
+     - +10.2
+     - 0
+     - FF +1.2 (sign-off), SS +18.8
+     - 0
+     - 0 (router and deck)
+     - 2,327.8 um2 of cells, output ports on BUFx6f
+   * - full-top-4
+     - 1d735a5
+     - ``sre_top``
+     - sign-off run, SIGNOFF FAIL (failed: gatesim, structure, power; drc and clocks clean but still listed as pending; open: equiv, rtl, ir, slack, electrical, record)
+     - -39.7 (SS, after ECO; -2.8 before it, -87.3 at global route)
+     - -140.0
+     - SS +25.2, FF +4.2
+     - 162 (165 after repair)
+     - 0 (router and deck)
+     - 7,481.1 um2 of cells, die 462.672 x 311.040 um
 
 Records:
 
@@ -109,6 +139,11 @@ Records:
 - top_full_pass.rst: the top's clock trunk, balancing and routing (full-top-1).
 - top_full_pass_2.rst: the top's FIFO, floorplan, scan pin, bump and ECO changes,
   its detailed route and sign-off run (full-top-2).
+- top_full_pass_3.rst: the GDS, scan order, chain ends, FF hold and power grid
+  fixes, and the ECO that did not converge (full-top-3).
+- top_full_pass_4.rst: repair margins at global route, the ECO with its
+  fallback, the sign-off run, and the netlist faults that it found (full-top-4,
+  full-tile-3).
 
 - trial_netlist.rst: first synthesis and placement of the tile, and the cell
   counts for each ``PROFILE_TAPS`` (trial-tile-1).

@@ -11,39 +11,40 @@ edge pixels scatter along their edge normals, rounded and saturated once.
 The block is built on ASAP7 at 1.1 GHz as sixteen hardened tiles (`sre_tile`,
 one per pixel lane) under a top (`sre_top`) that holds twelve
 `fakeram7_64x256` SRAMs, the AXI4-Lite registers, row sequencing, stall and the
-broadcast to the tiles. The tile is signed off (SIGNOFF PASS). The top is not:
-its first full pass reached global route, misses setup and overflows, and the
-status below lists what is open.
+broadcast to the tiles. The tile is signed off (SIGNOFF PASS). The top is
+routed, filled and streamed to GDS with clean DRC and LVS, but it is not signed
+off: the status below lists what is open.
 
 ![Routed tile](runs/tile/final.png)
 
-*`sre_tile` after routing, fill and ECO (run full-tile-2): 46.656 x 93.960 um,
-pins along the south edge, which faces the spine, and the M6 supply straps.*
+*`sre_tile` after routing, fill and ECO (run full-tile-3): 46.656 x 93.960 um,
+pins along the south edge, which faces the spine, and the M6 supply straps.
+The routed top is in `runs/top/final.png`.*
 
 ## Targets and results
 
-Tile figures come from `signoff run signoff/sre_tile.toml` on commit `c33f84c`
-(runs/tile/signoff.txt, runs/signoff.csv). Top figures come from `signoff run
-signoff/sre_top.toml` and the project's checks on run full-top-2, commit
-`4b1bd4d` (runs/top/, runs/top_full_pass_2.rst). Bench, coverage and mutant
-figures are from the sign-off command on the RTL of commit `9e725df`.
+Tile figures come from `signoff run signoff/sre_tile.toml` on run full-tile-3,
+commit `99318da` (runs/tile/signoff.txt). Top figures come from `signoff run
+signoff/sre_top.toml` and the project's checks on run full-top-4, commit
+`1d735a5` (runs/top/, runs/top_full_pass_4.rst). Bench, coverage and mutant
+figures are from the sign-off command on the RTL of the same runs.
 
 | Target | Limit | Measured | Status |
 | --- | --- | --- | --- |
-| Setup at SS (0.63 V, 100 C, 5% OCV, 27 ps), 909 ps | WNS >= 0 | tile +15.3 ps; top -17.3 ps after routing and ECO | tile met, top open |
-| Hold at SS, TT and FF (8 ps) | >= 0 | tile +18.7 / +8.6 / +1.3 ps; top +11.7 ps SS, -11.4 ps FF | tile met, top open |
+| Setup at SS (0.63 V, 100 C, 5% OCV, 27 ps), 909 ps | WNS >= 0 | tile +10.2 ps; top -39.7 ps after routing and ECO | tile met, top open |
+| Hold at SS, TT and FF (8 ps) | >= 0 | tile +1.2 ps worst corner; top +4.4 ps worst corner | met |
 | Throughput, tready held high | 16 pixels per cycle | 16.000 (run `test=workload`) | met on RTL |
-| No lost or repeated beat, bit-exact | 10 bench runs | all pass | met on RTL |
+| No lost or repeated beat, bit-exact | 10 bench runs | all pass on RTL and the synthesized netlist; 10 of 10 fail on the top's final netlist of full-top-4 | open at the top |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | met |
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30; top 29 of 30 and 19 of 20 | met |
 | Freeze after tready falls | within 4 cycles | third edge, RTL assertion `freeze_rule` | met on RTL |
 | SLVT share | at most 35% per level | 0% (RVT and LVT only), `checks/slvt_share.py` | met |
-| Clock insertion | 600 ps (700 ps on `axil_clk`) | flat timing of the routed hierarchy: 408 to 615 ps at SS (400 clock pins over 600 ps), axil_clk up to 536 ps | open |
-| Skew across all tiles | 100 ps | 105 ps at SS, 73 ps at FF (flat timing) | open at SS |
+| Clock insertion | 600 ps (700 ps on `axil_clk`) | flat timing of the routed hierarchy at SS: 406.0 to 575.7 ps, axil_clk up to 540.1 ps | met |
+| Skew across all tiles | 100 ps | 103.1 ps at SS, 71.7 ps at FF (flat timing) | open at SS |
 | Outline | about 1.5:1, 58% tile utilization | 462.672 x 311.040 um, 1.49:1; tile 57.1% | met |
-| Static IR drop | 1% tile, 2% top | tile 0.51%; top 2.63% | tile met, top open |
-| DRC, LVS | clean | tile 0 violations, LVS pass; top router 0, deck and LVS stop on tile placement in the GDS | tile met, top open |
-| Tile cells | about 24,000 planned | 13,323 synthesized, 14,820 placed | below plan |
+| Static IR drop | 1% tile, 2% top | tile 0.44%; top not judged in full-top-4 (2.63% in full-top-2) | tile met, top open |
+| DRC, LVS | clean | both levels: no rule beyond a stock block's, LVS pass | met |
+| Tile cells | about 24,000 planned | 13,323 synthesized, 14,353 placed | below plan |
 | Top cells of its own | about 14,000 planned | 34,986 synthesized | above plan |
 
 ## Layout of the repository
@@ -91,20 +92,24 @@ RTL freeze is declared at commit `4b1bd4d`: the top's runs call for no further
 RTL change, and the tile's RTL is unchanged since `9e725df`.
 
 Closed: the tile, signed off with SIGNOFF PASS on every check (run
-full-tile-2, commit `c33f84c`, rebuilt bit for bit from a clean checkout of
-`44083ad`); the scan chains of both levels, flushed by the project's script on
-the routed tile and on the routed top (run full-top-2); the own clock trees; the
-outline; the bump plan (`signoff/sre_top.bumps.toml`, generated by
+full-tile-3, commit `99318da`, with stronger output-port buffers than
+full-tile-2); the scan chains of the tile; the own clock trees and the
+insertion cap; the outline; the top's DRC, LVS and clock checks (run
+full-top-4); the bump plan (`signoff/sre_top.bumps.toml`, generated by
 `make top-bumps`); the four-state reset check; the SLVT share (0%).
 
-The top is routed, filled, through its ECO stage, streamed to GDS and has its
-views (run full-top-2, commit `4b1bd4d`, `runs/top_full_pass_2.rst`), but it is
-not signed off. Open, each with its figure in signoff/pending: setup -17.3 ps at
-SS (tile `cls_out` to the orientation window) and hold -11.4 ps at FF; 947 slew
-misses; port register skew; static IR drop of 2.63%; LVS and DRC, which stop on
-the tiles' placement in the top's GDS; the equivalence check of the tiles'
-rewired scan inputs; and the flat timing of the routed hierarchy (insertion up
-to 615 ps, tile skew 105 ps at SS).
+The top went through routing, ECO, GDS and sign-off in run full-top-4 (commit
+`1d735a5`, `runs/top_full_pass_4.rst`) with SIGNOFF FAIL. Its final netlist
+fails the gate-level runs, because the chain-end step of the clock stage had
+rewired a buffer that fed a functional net. Commit `99318da` fixes that, the
+double-driven scan_out nets, and the recoded state register that the RTL
+comparison could not match, and adds stronger tile output buffers and a slew
+limit into the tiles. Its clock-stage database passes the equivalence, RTL and
+structure checks; its run to sign-off (full-top-5) is not recorded here. Open,
+each with its figure in signoff/pending: the gate-level runs, equivalence and
+RTL comparison, power and IR drop (not judged), setup -39.7 ps at SS on tile
+output `cls_out` paths, 92 slew misses, and flat timing (tile skew 103.1 ps,
+top-to-tile -148.8 ps on the blur broadcast, tile-to-top -57.8 ps).
 
 Known weaknesses:
 
@@ -116,9 +121,11 @@ Known weaknesses:
   invalid centre row's strength is forced to zero later; this is not proved. A
   fourth, bit 14 of the row countdown, needs swaths of more than 16,384 rows:
   the unit bench (`make unit`) kills it, the top bench that sign-off uses does not.
-- `checks/flat_timing.tcl` reports the 18 scan lockup latches as clock pins with
-  no single edge, a fault of the script.
-- The tile's clock spread is 68 ps at SS against the plan's 30 ps, by design:
+- The tile's Liberty views have scalar setup and hold values and no slew limit
+  on their pins, so the top's own timing of a tile input does not follow the
+  edge that reaches it. Flat timing (`checks/flat_timing.sh`) is the only check
+  that does.
+- The tile's clock spread is 70 ps at SS against the plan's 30 ps, by design:
   its input registers take the clock 35 ps early to meet the port hold check.
   Added to the spread of the tile pins, it leaves about no margin to the 100 ps
   skew limit.
