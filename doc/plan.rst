@@ -347,6 +347,12 @@ registered inside the tile, except ``adv`` (the clock-gate enable), so a
 top-to-tile transfer takes one full cycle. Its ports are listed in the interface
 document.
 
+Each tile output leaves through a BUFx6f, because the top's wires to the spine
+load it with up to about 30 fF. The tile's Liberty views have scalar setup and
+hold values and no slew limit on their pins, so the top's constraints set the
+320 ps slew limit on the whole design, and the repairs then keep every edge
+into a tile within it. Flat timing of the routed hierarchy checks the rest.
+
 Clocks and modes
 ----------------
 
@@ -410,7 +416,8 @@ by location after global placement: the tile's one chain runs through its flops
 in a serpentine of 5 um columns. Top chain k enters ``u_tile_k`` at
 ``scan_in[k]``, leaves it at the tile's ``scan_out`` and runs on through the
 spine's flops nearest that tile (those on ``axil_clk`` first) to ``scan_out[k]``.
-The tiles' scan pins thus keep the nets of the synthesized netlist. A
+The tiles' scan pins thus keep the nets of the synthesized netlist, renamed
+``u_tile_k_scan_out`` so that no net carries a port's name. A
 transparent-low lockup latch on the launching flop's clock sits wherever a top
 chain changes clock domain. A synchronizer's first stage is always followed by
 its second.
@@ -419,7 +426,9 @@ The last flop of a top chain drives ``scan_out[k]`` and so counts as a port
 register, whose clock arrival must lie within 5% of the period (45.5 ps) of
 the port registers' mean. Once the tree is built, that flop trades places in
 its chain with the flop whose arrival is nearest the mean of the registers on
-``clk`` (``flow/chain_ends.tcl``).
+``clk`` (``flow/chain_ends.tcl``). Only scan connections move. Where a buffer on
+the way to the port also feeds functional loads, the chain is rewired after
+that buffer, and the flop just before the last one is never chosen.
 
 Pipeline depth
 --------------
