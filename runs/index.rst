@@ -131,6 +131,16 @@ router's violation count, and for a signed-off run also the sign-off deck's.
      - 162 (165 after repair)
      - 0 (router and deck)
      - 7,481.1 um2 of cells, die 462.672 x 311.040 um
+   * - full-top-5
+     - 99318da
+     - ``sre_top``
+     - global route, first of three repair rounds; not finished in its session
+     - -10.8 at placement (ideal clocks)
+     - -24.8 at placement
+     - FF +15.0 after the tree (3,741 hold buffers)
+     - 175 (365 in the congestion-only route after placement, 616 in full-top-4)
+     - not run
+     - 7,237.6 um2 of cells after placement
 
 Records:
 
@@ -144,6 +154,8 @@ Records:
 - top_full_pass_4.rst: repair margins at global route, the ECO with its
   fallback, the sign-off run, and the netlist faults that it found (full-top-4,
   full-tile-3).
+- top_full_pass_5.rst: the fixed netlist at the clock stage and the slew limit
+  into the tiles, up to the first global-route repair (full-top-5).
 
 - trial_netlist.rst: first synthesis and placement of the tile, and the cell
   counts for each ``PROFILE_TAPS`` (trial-tile-1).
