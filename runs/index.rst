@@ -134,7 +134,7 @@ router's violation count, and for a signed-off run also the sign-off deck's.
    * - full-top-5
      - 99318da
      - ``sre_top``
-     - global route, first of three repair rounds; not finished in its session
+     - global route, second of three repair rounds (-111.8 setup, -2.6 hold after the first); not finished in its session
      - -10.8 at placement (ideal clocks)
      - -24.8 at placement
      - FF +15.0 after the tree (3,741 hold buffers)

@@ -4,7 +4,7 @@ Top, fifth full pass
 Run full-top-5 builds the top with the fixes of commit 99318da
 (``top_full_pass_4.rst``) on the tile of full-tile-3, at eight threads. It did
 not reach detailed routing within the session that started it, so this record
-holds what it had shown by then.
+holds what it had shown by then, through its second global-route repair.
 
 Netlist
 -------
@@ -36,9 +36,12 @@ buffers (``hold_ff.txt``). The route stage's first route left 175 overflows.
 Its first repair round found 1,132 slew violations inside the 20% margin and
 inserted 1,917 buffers in 1,128 nets, then 135 setup endpoints. That round ran
 for about an hour, against about ten minutes in full-top-4, most of it in the
-setup repair, which routes every changed net again for its parasitics.
+setup repair, which routes every changed net again for its parasitics. Its
+route left 163 overflows and setup -111.8 ps, hold -2.6 ps. The second round
+found 355 slew violations (531 buffers), 29 setup and 16 hold endpoints, and
+took about twenty minutes.
 
-Not reached in this session: the later repair rounds, detailed routing, the
+Not reached in this session: the third repair round, detailed routing, the
 ECO, the views, sign-off, scan flush and flat timing. The slower repair is the
 price of the slew limit into the tiles. A later pass can give the placement's
 repair the same margins, so that the global-route rounds start closer to the

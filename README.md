@@ -106,7 +106,7 @@ double-driven scan_out nets, and the recoded state register that the RTL
 comparison could not match, and adds stronger tile output buffers and a slew
 limit into the tiles. Its clock-stage database passes the equivalence, RTL and
 structure checks. Its run (full-top-5, `runs/top_full_pass_5.rst`) had not
-passed its first global-route repair round when this was written. Open,
+finished its global-route repair rounds when this was written. Open,
 each with its figure in signoff/pending: the gate-level runs, equivalence and
 RTL comparison, power and IR drop (not judged), setup -39.7 ps at SS on tile
 output `cls_out` paths, 92 slew misses, and flat timing (tile skew 103.1 ps,
