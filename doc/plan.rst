@@ -391,15 +391,27 @@ arrival with no delay outside, and the early clock meets it without a chain of
 hold buffers on every input. After routing, insertion from the clock pin is
 120 to 188 ps at SS (mean 153 ps) and 71 to 111 ps at FF.
 
-The top has one tap in the spine under each column of two tiles. A tap drives
-its two tile clock pins and a local tree over the spine's gates nearest that
-column, and a binary trunk along the spine joins the eight taps. Buffers carry
-the clock from the north-edge pin down the channel to the trunk, and a branch
-longer than 60 um gets a repeater halfway. Ungated spine flops get a buffer in
-place of a gate, so they sit as deep as the gated ones. Each column's spine
-registers are then delayed by whole buffers behind the tap until their mean
-arrival equals the tiles' pin arrival plus the tile's mean insertion, so that
-top-to-tile transfers see no skew from the tile's own tree.
+The top has one tap in the spine for each column of two tiles. The memory row
+fills the spine's centre except for the six pin gaps, so each tap stands, fixed
+on the row, in the gap nearest its column, at the spine's centre line: its wires
+to the north and the south tile are then equally long. A tap drives a BUFx12f
+next to each of its two tile clock pins, which gives the tile a sharp edge
+(about 13 ps at SS), and a local tree over the spine's gates nearest that
+column. A binary trunk joins the eight taps; its buffers stand in the logic band
+above the memory row, midway between what they drive, and its wires run
+unrepeated up to 120 um. Buffers carry the clock from the north-edge pin down
+the channel to the trunk. Elsewhere a branch longer than 60 um gets a repeater
+halfway. Ungated spine flops get a buffer in place of a gate, so they sit as
+deep as the gated ones. Each column's spine registers are then delayed by whole
+buffers behind the tap until their mean arrival equals the tiles' pin arrival
+plus the tile's mean insertion, so that top-to-tile transfers see no skew from
+the tile's own tree.
+
+Before, the taps stood where the legalizer had moved them: four of the eight
+off their columns or above the memory row. On the placement of run full-top-6,
+that tree put the tile pins at 342.5 to 369.0 ps (placement parasitics, SS)
+with edges of 32 to 90 ps; this one puts them at 321.5 to 332.9 ps with edges
+of 13 to 14 ps.
 
 The repair stages of the tile load SS and FF together. The top's repairs load SS
 alone, because with several corners in one session the divided clock's

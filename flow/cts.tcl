@@ -169,7 +169,68 @@ if {![llength $block_pins]} {
     dict lappend column_flops [nearest_column [lindex $point 1]] $point
   }
 
+  # Memories on the spine: a tap goes into the nearest gap of the memory row, never above or below it,
+  # so that its wires to the tile pins north and south stay equal, and the trunk runs in the band above.
+  set site_height [[[[ord::get_db] findMaster BUFx24_ASAP7_75t_$vt] getSite] getHeight]
+  set memory_boxes {}
+  set band_y $spine_y
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "sre_tile"} {
+      set box [$inst getBBox]
+      if {[$box yMin] <= $spine_y && [$box yMax] >= $spine_y} {
+        lappend memory_boxes [list [$box xMin] [$box xMax]]
+      }
+      set band_y [expr {max($band_y, [$box yMax])}]
+    }
+  }
+  set band_y [expr {$band_y + 4 * $site_height}]
+  set memory_boxes [lsort -integer -index 0 $memory_boxes]
+  # The nearest spot, in database units, where a cell of the given width fits between the memories
+  # with MARGIN to spare; gaps too narrow for it are passed over.
+  proc free_x {x width} {
+    global memory_boxes
+    set margin 2500
+    set best $x
+    set best_distance -1
+    set core [[ord::get_db_block] getCoreArea]
+    set left [$core xMin]
+    foreach box [concat $memory_boxes [list [list [$core xMax] [$core xMax]]]] {
+      lassign $box box_left box_right
+      set low [expr {$left + $margin}]
+      set high [expr {$box_left - $margin - $width}]
+      if {$high >= $low} {
+        set candidate [expr {$x < $low ? $low : ($x > $high ? $high : $x)}]
+        if {$best_distance < 0 || abs($candidate - $x) < $best_distance} {
+          set best $candidate
+          set best_distance [expr {abs($candidate - $x)}]
+        }
+      }
+      set left [expr {max($left, $box_right)}]
+    }
+    return $best
+  }
+  # A tap stands FIRM on the row of the gap, since the legalizer had moved four of the eight into the
+  # band above, where their wires to the north and south tile differed by 13 ps. Where no row holds
+  # the spot, the tap is only PLACED.
+  proc place_on_row {inst x y} {
+    set width [[$inst getMaster] getWidth]
+    foreach row [[ord::get_db_block] getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] <= $y && [$box yMax] > $y && [$box xMin] <= $x && [$box xMax] >= $x + $width} {
+        set site_width [[$row getSite] getWidth]
+        set row_x [[$row getBBox] xMin]
+        set snapped [expr {$row_x + (($x - $row_x) / $site_width) * $site_width}]
+        $inst setLocation $snapped [$box yMin]
+        $inst setOrient [$row getOrient]
+        $inst setPlacementStatus FIRM
+        return
+      }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
   set tap_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_$vt]
+  set pin_driver_master [[ord::get_db] findMaster $::env(TILE_PIN_DRIVER)_ASAP7_75t_$vt]
   set taps {}
   set local_roots {}
   for {set column 0} {$column < [llength $column_x]} {incr column} {
@@ -184,25 +245,53 @@ if {![llength $block_pins]} {
     $net setSigType CLOCK
     [$tap findITerm Y] connect $net
     [lindex $local_root 0] connect $net
+    # Each tile pin has a driver of its own next to it, so that the tap's wire ends in one small input
+    # and the tile sees a sharp edge. Tapped directly, the pins in full-top-5 took edges of 32 to
+    # 90 ps and arrivals 27 ps apart at placement, from the taps that the legalizer had moved off
+    # their columns by up to 25 um next to the memories.
     foreach point $block_pins {
       if {[lindex $point 1] == [lindex $column_x $column]} {
-        [lindex $point 0] disconnect
-        [lindex $point 0] connect $net
+        lassign $point iterm pin_x pin_y
+        set tile [[$iterm getInst] getName]
+        set driver [odb::dbInst_create $block $pin_driver_master clock_pin_driver_$tile]
+        set driven [odb::dbNet_create $block clock_pin_driver_${tile}_net]
+        $driven setSigType CLOCK
+        [$driver findITerm A] connect $net
+        [$driver findITerm Y] connect $driven
+        $iterm disconnect
+        $iterm connect $driven
+        set step [expr {$pin_y > $spine_y ? -2 : 2}]
+        $driver setLocation $pin_x [expr {$pin_y + $step * [[$pin_driver_master getSite] getHeight]}]
+        $driver setPlacementStatus PLACED
       }
     }
-    $tap setLocation [lindex $column_x $column] $spine_y
-    $tap setPlacementStatus PLACED
-    lappend taps [list [$tap findITerm A] [lindex $column_x $column] $spine_y]
+    set tap_x [free_x [lindex $column_x $column] [$tap_master getWidth]]
+    place_on_row $tap $tap_x $spine_y
+    lappend taps [list [$tap findITerm A] $tap_x $spine_y]
     dict set local_roots $column [lindex $local_root 0]
   }
+  # The trunk's wires run unrepeated up to TRUNK_WIRE, which saves a stage of insertion delay, and its
+  # buffers stand in the logic band above the memories, at the middle of what they drive, so that both
+  # branches of each buffer are equally long. Placed on the memory row, the legalizer had moved them
+  # next to one of their two taps.
+  set clock_wire $::env(MAX_CLOCK_WIRE)
+  set ::env(MAX_CLOCK_WIRE) $::env(TRUNK_WIRE)
   set trunk_root [build_tree $taps $::env(TRUNK_LEVELS) clock_trunk]
+  set ::env(MAX_CLOCK_WIRE) $clock_wire
+  foreach inst [$block getInsts] {
+    if {[string match clock_trunk* [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      $inst setLocation $x $band_y
+    }
+  }
+  lset trunk_root 2 $band_y
 
-  # The wire down the channel gets repeaters every MAX_CLOCK_WIRE.
+  # The wire down the channel gets repeaters every TRUNK_WIRE.
   lassign [[[$block findBTerm clk] getBBox] ll] pin_x pin_y
   set core [$block getCoreArea]
   set entry_y [expr {[$core yMax] - 4 * [[$tap_master getSite] getHeight]}]
   set driven $trunk_root
-  set limit [expr {$::env(MAX_CLOCK_WIRE) * [$block getDbUnitsPerMicron]}]
+  set limit [expr {$::env(TRUNK_WIRE) * [$block getDbUnitsPerMicron]}]
   set steps [expr {int(ceil(double(abs($entry_y - [lindex $trunk_root 2])) / $limit))}]
   for {set step $steps} {$step >= 1} {incr step -1} {
     set buffer [odb::dbInst_create $block $tap_master clock_entry_$step]

@@ -35,9 +35,15 @@ insert_buffer -net [$scan_enable getName] -buffer_cell BUFx4_ASAP7_75t_$::env(PR
 # electrical repair
 # The resizer leaves a net that case analysis holds constant alone, so scan_en is set free here:
 # its fanout switches in shift mode and must meet slew there.
+# PLACE_SLEW_MARGIN and PLACE_CAP_MARGIN give the top the margins of its global-route repair, so that
+# the long nets into the tiles, which the router lengthens, are buffered here while the repair is cheap.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+set design_margins {}
+if {[info exists ::env(PLACE_SLEW_MARGIN)]} {
+  lappend design_margins -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_CAP_MARGIN)
+}
+repair_design {*}$design_margins
 
 # setup repair: sizing, buffering and swaps to LVT (SLVT stays out of the libraries)
 # scan_en is held again first, or the repair spends itself on shift paths into every SE pin.
