@@ -141,6 +141,16 @@ router's violation count, and for a signed-off run also the sign-off deck's.
      - 175 (365 in the congestion-only route after placement, 616 in full-top-4)
      - not run
      - 7,237.6 um2 of cells after placement
+   * - full-top-6
+     - 0d52a2f
+     - ``sre_top``
+     - sign-off run, SIGNOFF FAIL (open: slack on hold, electrical, record); gatesim, equiv, rtl, structure, power and ir pass
+     - +3.1 (SS, after 32 LVT swaps on the routed database; -34.3 before the ECO, +0.4 at global route)
+     - 0.0
+     - SS +8.4, FF -26.3 (59 endpoints)
+     - 126 (155 after repair)
+     - 1 (router, kept from detailed routing; the ECO's reroute left 4 and was not used)
+     - 7,296.4 um2 of cells after placement, die 462.672 x 311.040 um
 
 Records:
 
@@ -156,6 +166,9 @@ Records:
   full-tile-3).
 - top_full_pass_5.rst: the fixed netlist at the clock stage and the slew limit
   into the tiles, up to the first global-route repair (full-top-5).
+- top_full_pass_6.rst: the top's clock tree with taps in the memory row's gaps
+  and drivers at the tile pins, the route stage, the ECO that fell back, flat
+  timing and sign-off (full-top-6).
 
 - trial_netlist.rst: first synthesis and placement of the tile, and the cell
   counts for each ``PROFILE_TAPS`` (trial-tile-1).
