@@ -102,10 +102,11 @@ two coverage-window registers of column 6, where ``clock_c6_level1_1`` takes
 spread by 13.5 ps at SS, so the delay came with routing, and its cause was not
 read in this run.
 
-A second ECO with up to 40 router iterations was started on the same routed
-database, outside the Makefile, which keeps 20. It repaired the same cells,
-and its reroute had come down to 33 violations after seven iterations when
-this record was written; it is not part of the build.
+A second ECO with up to 40 router iterations ran on the same routed database,
+outside the Makefile, which keeps 20. It repaired the same cells, and its
+reroute ended with 3 violations, on the same two nets at the west edge of
+``u_tile_2``'s abstract (M4 spacing, M6 spacing and end of line). More router
+iterations therefore do not clear them; it is not part of the build.
 
 Flat timing
 -----------
