@@ -236,10 +236,11 @@ $(TOP)/6_cts.odb: $(TOP)/5_place.odb $(TILE)/reports/final_SS.txt flow/cts.tcl f
 $(TOP)/9_fill.odb: $(TOP)/6_cts.odb flow/route.tcl $(TOP_SDC)
 	$(top_env) IN_DB=$< $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/7_route.log flow/route.tcl
 
-# last repair on the routed database
+# last repair on the routed database; its reroute is kept with up to 8 spacing violations at the
+# tiles' abstracts, which the route stage leaves too
 $(TOP)/final.odb: $(TOP)/9_fill.odb flow/eco.tcl flow/eco_write.tcl $(TOP_SDC)
 	rm -f $(TOP)/eco_fallback.txt
-	$(top_env) REPAIR_CORNERS="SS FF" ECO_SKIP_CLOCKS=axil_clk IN_DB=$< $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/10_eco.log flow/eco.tcl
+	$(top_env) REPAIR_CORNERS="SS FF" ECO_SKIP_CLOCKS=axil_clk ECO_BLOCK_VIOLATIONS=8 IN_DB=$< $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/10_eco.log flow/eco.tcl
 	if [ -e $(TOP)/eco_fallback.txt ]; then \
 	  $(top_env) REPAIR_CORNERS="SS FF" ECO_SKIP_CLOCKS=axil_clk ECO_REPAIR=0 ECO_REPORT=eco_vt.txt IN_DB=$< $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/10_eco_vt.log flow/eco.tcl; \
 	fi

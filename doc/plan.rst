@@ -396,16 +396,20 @@ fills the spine's centre except for the six pin gaps, so each tap stands, fixed
 on the row, in the gap nearest its column, at the spine's centre line: its wires
 to the north and the south tile are then equally long. A tap drives a BUFx12f
 next to each of its two tile clock pins, which gives the tile a sharp edge
-(about 13 ps at SS), and a local tree over the spine's gates nearest that
-column. A binary trunk joins the eight taps; its buffers stand in the logic band
-above the memory row, midway between what they drive, and its wires run
-unrepeated up to 120 um. Buffers carry the clock from the north-edge pin down
-the channel to the trunk. Elsewhere a branch longer than 60 um gets a repeater
-halfway. Ungated spine flops get a buffer in place of a gate, so they sit as
-deep as the gated ones. Each column's spine registers are then delayed by whole
-buffers behind the tap until their mean arrival equals the tiles' pin arrival
-plus the tile's mean insertion, so that top-to-tile transfers see no skew from
-the tile's own tree.
+(about 13 ps at SS), and two local trees over the spine's gates nearest that
+column, one in the logic band above the memory row and one below. A single tree
+over both bands had its top net cross the memory row, and the router ran one of
+its branches through the north band and back south over a memory, about 140 um
+for 48 um of distance. In run full-top-6 that branch arrived 48 ps after its
+sibling at FF and set the worst hold path. A binary trunk joins the eight taps;
+its buffers stand in the logic band above the memory row, midway between what
+they drive, and its wires run unrepeated up to 120 um. Buffers carry the clock
+from the north-edge pin down the channel to the trunk. Elsewhere a branch longer
+than 60 um gets a repeater halfway. Ungated spine flops get a buffer in place of a gate, so they sit as
+deep as the gated ones. The spine registers of each column and band are then
+delayed by whole buffers behind the tap until their mean arrival equals the
+tiles' pin arrival plus the tile's mean insertion, so that top-to-tile
+transfers see no skew from the tile's own tree.
 
 Before, the taps stood where the legalizer had moved them: four of the eight
 off their columns or above the memory row. On the placement of run full-top-6,

@@ -238,13 +238,24 @@ if {![llength $block_pins]} {
     if {[dict exists $column_flops $column]} {
       set sinks [concat $sinks [stand_in_gates [dict get $column_flops $column] clock_ungated_c$column]]
     }
-    set local_root [build_tree $sinks $::env(CLOCK_LEVELS) clock_c${column}_level]
 
+    # One local tree for each band. A single tree over both bands had its top net cross the memory
+    # row, where the router took it north and back south: one branch in full-top-6 came 48 ps late.
+    set band_sinks {north {} south {}}
+    foreach point $sinks {
+      dict lappend band_sinks [expr {[lindex $point 2] > $spine_y ? "north" : "south"}] $point
+    }
     set tap [odb::dbInst_create $block $tap_master clock_tap_$column]
     set net [odb::dbNet_create $block clock_tap_${column}_net]
     $net setSigType CLOCK
     [$tap findITerm Y] connect $net
-    [lindex $local_root 0] connect $net
+    dict for {band points} $band_sinks {
+      if {[llength $points]} {
+        set local_root [build_tree $points $::env(CLOCK_LEVELS) clock_c${column}[string index $band 0]_level]
+        [lindex $local_root 0] connect $net
+        dict set local_roots "$column $band" [lindex $local_root 0]
+      }
+    }
     # Each tile pin has a driver of its own next to it, so that the tap's wire ends in one small input
     # and the tile sees a sharp edge. Tapped directly, the pins in full-top-5 took edges of 32 to
     # 90 ps and arrivals 27 ps apart at placement, from the taps that the legalizer had moved off
@@ -268,7 +279,6 @@ if {![llength $block_pins]} {
     set tap_x [free_x [lindex $column_x $column] [$tap_master getWidth]]
     place_on_row $tap $tap_x $spine_y
     lappend taps [list [$tap findITerm A] $tap_x $spine_y]
-    dict set local_roots $column [lindex $local_root 0]
   }
   # The trunk's wires run unrepeated up to TRUNK_WIRE, which saves a stage of insertion delay, and its
   # buffers stand in the logic band above the memories, at the middle of what they drive, so that both
@@ -356,11 +366,11 @@ if {[llength $block_pins]} {
     error "no tile insertion delay in $::env(TILE_TIMING_REPORT)"
   }
 
-  # registers and tile pins of each column
+  # registers of each column and band, tile pins of each column
   set column_registers {}
   foreach pin [all_registers -clock clk -clock_pins] {
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-    dict lappend column_registers [nearest_column $x] $pin
+    dict lappend column_registers "[nearest_column $x] [expr {$y > $spine_y ? "north" : "south"}]" $pin
   }
   set column_tiles {}
   foreach point $block_pins {
@@ -375,15 +385,19 @@ if {[llength $block_pins]} {
   puts $handle "tile insertion delay from its pin: $tile_latency ps"
   for {set round 0} {$round < 3} {incr round} {
     set inserted 0
-    dict for {column registers} $column_registers {
+    dict for {key registers} $column_registers {
+      lassign $key column band
+      if {![dict exists $local_roots $key]} {
+        error "[llength $registers] registers in column $column, $band band, but no local tree there"
+      }
       set tile_mean [mean_arrival [dict get $column_tiles $column]]
       set register_mean [mean_arrival $registers]
       set gap [expr {$tile_mean + $tile_latency - $register_mean}]
       set count [expr {$gap > 0 ? int($gap / $::env(DELAY_STAGE) + 0.5) : 0}]
-      puts $handle [format "round %d column %d: tile pins %.1f, spine registers %.1f, gap %.1f ps, %d buffers" \
-        $round $column $tile_mean $register_mean $gap $count]
+      puts $handle [format "round %d column %d %s: tile pins %.1f, spine registers %.1f, gap %.1f ps, %d buffers" \
+        $round $column $band $tile_mean $register_mean $gap $count]
       if {$count} {
-        insert_delay [dict get $local_roots $column] $count clock_c${column}_delay$round
+        insert_delay [dict get $local_roots $key] $count clock_c${column}[string index $band 0]_delay$round
         incr inserted $count
       }
     }

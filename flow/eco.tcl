@@ -108,15 +108,41 @@ if {!$met} {
 
   # A reroute that leaves violations is not used: the routed input database is kept, and a second
   # session with ECO_REPAIR=0 swaps threshold voltages on it (see the Makefile). Twenty rounds
-  # bound the time of a reroute that does not converge.
+  # bound the time of a reroute that does not converge. The exception is spacing to a hardened
+  # block's abstract, up to ECO_BLOCK_VIOLATIONS of them and no short. The router leaves a few of
+  # those next to the tiles' side-edge pins whatever it is given (one after 64 iterations of the
+  # route stage, three after 40 of the ECO, more when only the nets around them were routed
+  # again), so the input database has them too, and keeping the reroute lands the ECO's repairs.
   if {![file exists $drc_report]} {
     error "the detailed router wrote no $drc_report"
   }
   set drc_handle [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $drc_handle]]
+  set drc_text [read $drc_handle]
   close $drc_handle
-  puts $handle "$rerouted nets routed again, $violations violations left"
-  if {$violations} {
+  set violations [regexp -all -line {^\s*violation type:} $drc_text]
+  set entries [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)} $drc_text]
+  if {[llength $entries] / 3 != $violations} {
+    error "unparsed violations in $drc_report"
+  }
+  set at_blocks 0
+  foreach {all type sources} $entries {
+    if {![regexp {Spacing|EndOfLine|eolKeepOut} $type]} {
+      continue
+    }
+    set block_source 0
+    foreach source [split [string trim $sources] " "] {
+      if {[regexp {^inst:(.+)$} $source -> name]} {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+          set block_source 1
+        }
+      }
+    }
+    incr at_blocks $block_source
+  }
+  set allowed [expr {[info exists ::env(ECO_BLOCK_VIOLATIONS)] ? $::env(ECO_BLOCK_VIOLATIONS) : 0}]
+  puts $handle "$rerouted nets routed again, $violations violations left, $at_blocks of them against a block's abstract"
+  if {$violations > $at_blocks || $at_blocks > $allowed} {
     set fallback [open $::env(OUT_DIR)/eco_fallback.txt w]
     puts $fallback "$violations violations after the reroute of $rerouted nets, see $drc_report"
     close $fallback
