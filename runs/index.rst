@@ -152,6 +152,17 @@ router's violation count, and for a signed-off run also the sign-off deck's.
      - 1 (router, kept from detailed routing; the ECO's reroute left 4 and was not used)
      - 7,296.4 um2 of cells after placement, die 462.672 x 311.040 um
 
+   * - full-top-7
+     - 6f70b70
+     - ``sre_top``
+     - sign-off run, SIGNOFF OPEN (open: routing, slack on hold, electrical, record); 26 checks pass
+     - +2.2 (SS, after 12 LVT swaps on the ECO's reroute; -38.9 before the ECO, -16.3 at global route)
+     - 0.0
+     - SS +29.1, FF -3.8 in func (14 endpoints), -18.1 in shift (15 endpoints)
+     - 146 (187 after repair)
+     - 5 (router, from the ECO's reroute, all spacing to tile abstracts; 3 after detailed routing); deck 0 beyond a stock block's
+     - 8,310.1 um2 of cells after the ECO (sign-off), die 462.672 x 311.040 um
+
 Records:
 
 - tile_full_pass.rst: the tile's clock tree, input hold, outline and pins,
@@ -169,6 +180,9 @@ Records:
 - top_full_pass_6.rst: the top's clock tree with taps in the memory row's gaps
   and drivers at the tile pins, the route stage, the ECO that fell back, flat
   timing and sign-off (full-top-6).
+- top_full_pass_7.rst: one local clock tree per logic band, the probes of a
+  violation repair after routing, the ECO that keeps its reroute, flat timing
+  and sign-off (full-top-7).
 
 - trial_netlist.rst: first synthesis and placement of the tile, and the cell
   counts for each ``PROFILE_TAPS`` (trial-tile-1).
