@@ -3,7 +3,12 @@
 # core clock
 create_clock -name clk -period 10000 [get_ports clk]
 
-# Every clock gate passes every pulse while shifting, so the AXI4-Lite registers run on clk itself.
+# AXI4-Lite clock
+# Every clock gate passes every pulse while shifting, so the divider's gate passes clk undivided.
+# The clock keeps its name so that the AXI4-Lite ports count from their own registers' arrival, as
+# in the functional mode: in shift they sit about 50 ps behind the core registers' mean.
+create_generated_clock -name axil_clk -source [get_ports clk] -divide_by 1 \
+  [get_pins -hierarchical *u_axil_gate/u_icg*/GCLK]
 
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -36,6 +41,7 @@ set_max_transition 320 [current_design]
 
 source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival clk]
+set axil_side [at_mean_arrival axil_clk]
 
 # AXI4-Stream, 40% of the shift period outside
 set stream_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready}]
@@ -50,10 +56,10 @@ set axil_inputs [get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_w
   s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
 set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready
   s_axil_rdata* s_axil_rresp* s_axil_rvalid}]
-set_input_delay {*}$core_side -max 4000 $axil_inputs
-set_input_delay {*}$core_side -min 0 $axil_inputs
-set_output_delay {*}$core_side -max 4000 $axil_outputs
-set_output_delay {*}$core_side -min 0 $axil_outputs
+set_input_delay {*}$axil_side -max 4000 $axil_inputs
+set_input_delay {*}$axil_side -min 0 $axil_inputs
+set_output_delay {*}$axil_side -max 4000 $axil_outputs
+set_output_delay {*}$axil_side -min 0 $axil_outputs
 
 # scan and the AXI4-Lite phase, 40% of the shift period outside
 set test_inputs [get_ports {scan_en scan_in*}]
