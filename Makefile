@@ -92,7 +92,8 @@ top_libs = $(call cell_libs,$(1)) $(SRAM_LIB) $(TILE)/sre_tile_$(1).lib
 # it routes the whole level again and did not converge after 4,568 changed cells.
 top_env = DESIGN=sre_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TOP_LAYER=M7 CONGESTION_ITERATIONS=8 GLOBAL_ROUTE_REPAIR=3 \
   PLACE_SLEW_MARGIN=20 PLACE_CAP_MARGIN=10 ROUTE_SLEW_MARGIN=20 ROUTE_CAP_MARGIN=10 \
-  ECO_REPAIR=design ECO_VT=1 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=5 ECO_SETUP_MARGIN=10 \
+  ECO_REPAIR=design ECO_VT=1 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=5 ECO_SETUP_MARGIN=10 \
+  BLOCK_EDGE_KEEPOUT=0.15 \
   GATE_FANOUT=$(TOP_GATE_FANOUT) GATE_CELL=ICGx4_ASAP7_75t_L CLOCK_VT=L \
   CLOCK_LEVELS="6 BUFx8 4 BUFx12f" TRUNK_LEVELS="2 BUFx24 2 BUFx24 2 BUFx24" \
   TILE_TIMING_REPORT=$(TILE)/reports/final_SS.txt TILE_PIN_DRIVER=BUFx12f DELAY_STAGE=20 MAX_CLOCK_WIRE=60 TRUNK_WIRE=120 GATE_SPAN=20 \
@@ -236,11 +237,14 @@ $(TOP)/6_cts.odb: $(TOP)/5_place.odb $(TILE)/reports/final_SS.txt flow/cts.tcl f
 $(TOP)/9_fill.odb: $(TOP)/6_cts.odb flow/route.tcl $(TOP_SDC)
 	$(top_env) IN_DB=$< $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/7_route.log flow/route.tcl
 
-# last repair on the routed database; its reroute is kept with up to 8 spacing violations at the
-# tiles' abstracts, which the route stage leaves too
+# last repair on the routed database: hold at FF alone with every clock timed, then the main
+# session at SS and FF together, which leaves out axil_clk, whose latency mixes the two corners
+# there; its reroute is kept with up to 8 spacing violations at the tiles' abstracts
 $(TOP)/final.odb: $(TOP)/9_fill.odb flow/eco.tcl flow/eco_write.tcl $(TOP_SDC)
 	rm -f $(TOP)/eco_fallback.txt
-	$(top_env) REPAIR_CORNERS="SS FF" ECO_SKIP_CLOCKS=axil_clk ECO_BLOCK_VIOLATIONS=8 IN_DB=$< $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/10_eco.log flow/eco.tcl
+	$(top_env) REPAIR_CORNERS=FF ECO_REPAIR=hold ECO_HOLD_MARGIN=8 ECO_REPORT=eco_hold_ff.txt IN_DB=$< ECO_OUT_DB=$(TOP)/9_hold_ff.odb \
+	  $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/10_eco_hold_ff.log flow/eco.tcl
+	$(top_env) REPAIR_CORNERS="SS FF" ECO_SKIP_CLOCKS=axil_clk ECO_BLOCK_VIOLATIONS=8 IN_DB=$(TOP)/9_hold_ff.odb $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/10_eco.log flow/eco.tcl
 	if [ -e $(TOP)/eco_fallback.txt ]; then \
 	  $(top_env) REPAIR_CORNERS="SS FF" ECO_SKIP_CLOCKS=axil_clk ECO_REPAIR=0 ECO_REPORT=eco_vt.txt IN_DB=$< $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/10_eco_vt.log flow/eco.tcl; \
 	fi

@@ -363,7 +363,10 @@ between the two domains are ordinary synchronous paths with no exception.
 ``axil_phase`` gives its phase at the boundary. The two modes are ``func`` and
 ``shift`` (scan shift, ``clk`` at 10 ns, ``scan_en`` high). In ``shift`` every
 clock gate passes every pulse through its test enable, so every flop sees
-``clk``.
+``clk``. The shift constraints still name the divider's output ``axil_clk``,
+at the period of ``clk``, so that the AXI4-Lite ports count from the mean
+arrival of their own registers in both modes. Those registers sit behind the
+divider's gate, about 50 ps later than the core's mean.
 
 Clock gates (``sre_clock_gate`` around ``ICGx1_ASAP7_75t_R``), SRAMs
 (``sre_sram``) and synchronizers (``sre_sync``) sit behind wrappers. Scan is
@@ -420,9 +423,24 @@ of 13 to 14 ps.
 The repair stages of the tile load SS and FF together. The top's repairs load SS
 alone, because with several corners in one session the divided clock's
 latency up to its gate comes from the other corner. After the tree, one
-session with FF alone repairs hold with a 15 ps margin, which covers the paths
-between ``clk`` and ``axil_clk`` that the routed ECO (SS and FF together) leaves
-out.
+session with FF alone repairs hold with a 15 ps margin. The route stage's setup
+repair at SS took some of that margin back on the paths between ``clk`` and
+``axil_clk`` (FF hold -3.8 ps in run full-top-7), so the routed ECO starts
+with a session of its own at FF alone, with every clock timed, that repairs hold
+with an 8 ps margin on the extracted parasitics. The main ECO session (SS and FF
+together) then leaves ``axil_clk`` out and routes the whole level again. Both
+sessions time the nets that their repairs add with placement estimates and
+every other net with the extracted SPEF. Before, the new nets had no wire at
+all, and a path through two new slew buffers on a long net came back from the
+reroute at -85.8 ps.
+
+The tiles' abstracts obstruct M1 to M6 up to their outline. The detailed router
+put vias on the last track before a tile's side edge, and their enclosures stood
+closer to the abstract than the spacing rule allows (five such violations in run
+full-top-7). The route stage therefore keeps the vertical layers and the vias
+out of a 0.15 um strip outside every macro's side edges, and the horizontal
+layers and the vias out of one outside its north and south edges. Wires still
+reach the edge pins on their own layer.
 
 Scan
 ~~~~

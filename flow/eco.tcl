@@ -20,6 +20,19 @@ proc annotate {spef} {
 
 annotate $::env(OUT_DIR)/eco_before.spef
 
+# Nets that the repairs add or split have no extracted parasitics, and without an estimate the
+# resizer times them with no wire at all (EST-0027). In a trial on full-top-7's routed database a
+# path through two new slew buffers on a long net came back from the reroute at -85.8 ps. Placement
+# estimates serve those nets. They are made once the fillers are gone, since the resizer refuses an
+# estimate that a later edit has made stale (EST-0104), and the SPEF read again replaces them on
+# every routed net.
+proc estimate_new_nets {spef} {
+  estimate_parasitics -placement
+  foreach repair_corner $::env(REPAIR_CORNERS) {
+    read_spef -corner $repair_corner $spef
+  }
+}
+
 # With the slow and the fast corner loaded together, a divided clock's source latency mixes the two
 # corners and shows misses that one corner at a time does not. ECO_SKIP_CLOCKS names such clocks:
 # their paths are left out of this stage and keep what the earlier stages repaired at one corner.
@@ -35,6 +48,64 @@ puts $handle "before: setup wns [sta::format_time [sta::worst_slack_cmd max] 1] 
 unset_case_analysis [get_ports scan_en]
 puts $handle "before: hold wns [sta::format_time [sta::worst_slack_cmd min] 1] tns [sta::format_time [sta::total_negative_slack_cmd min] 1] (scan_en free)"
 set_case_analysis 0 [get_ports scan_en]
+
+# ECO_REPAIR=hold is a session of its own ahead of the main one: hold repair with one corner
+# loaded and every clock timed, on the routed database's extracted parasitics. Its new cells are
+# legalized around the cells that stay, the wires of every net on a changed cell are removed, and
+# ECO_OUT_DB is written for the main session, whose reroute routes those nets again.
+if {$::env(ECO_REPAIR) eq "hold"} {
+  if {[llength $::env(REPAIR_CORNERS)] != 1 || [info exists ::env(ECO_SKIP_CLOCKS)]} {
+    error "ECO_REPAIR=hold needs one repair corner and every clock"
+  }
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  unset_case_analysis [get_ports scan_en]
+  set hold_before [sta::worst_slack_cmd min]
+  set tns_before [sta::total_negative_slack_cmd min]
+  remove_fillers
+  estimate_new_nets $::env(OUT_DIR)/eco_before.spef
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  set hold_after [sta::worst_slack_cmd min]
+  set_case_analysis 0 [get_ports scan_en]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } else {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set unrouted {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set unrouted [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $unrouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts $handle "corner $::env(REPAIR_CORNERS) alone, every clock timed, scan_en free"
+  puts $handle "hold wns before [sta::format_time $hold_before 1] tns [sta::format_time $tns_before 1], after [sta::format_time $hold_after 1] before the reroute"
+  puts $handle "[llength $changed] cells added or resized, [dict size $unrouted] nets left for the main session's reroute"
+  close $handle
+  write_db $::env(ECO_OUT_DB)
+  exit
+}
 
 # Nothing to do when both checks are met. ECO_REPAIR=1 repairs timing, legalizes the repairs around
 # the cells that stay and routes the block again. ECO_REPAIR=design does the same with slew and
@@ -62,6 +133,7 @@ if {!$met} {
   }
   remove_fillers
   global_route -start_incremental
+  estimate_new_nets $::env(OUT_DIR)/eco_before.spef
   # The full route that follows changes long nets, so the top repairs with margins: the last run
   # without them came back with slews up to 21% and loads up to 8% over the limits, and setup 22 ps
   # worse than repaired.

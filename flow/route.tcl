@@ -8,6 +8,49 @@ set_dont_use [get_lib_cells $::env(DONT_USE)]
 set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
+# Keep-out along the hardened blocks' edges. The abstracts obstruct their metal layers up to the
+# outline, and the detailed router puts a via on the last track before it: the via's enclosure on
+# the layer below or above then stands closer to the abstract than the spacing rule allows (the top
+# of full-top-7 kept five such violations, all at tile side edges). A strip of BLOCK_EDGE_KEEPOUT
+# um outside each side edge takes the vertical layers and the vias, and outside the north and south
+# edges the horizontal layers and the vias, so wires reach the edge pins straight on their own layer.
+if {[info exists ::env(BLOCK_EDGE_KEEPOUT)]} {
+  set keepout_block [ord::get_db_block]
+  set keepout_tech [ord::get_db_tech]
+  set keepout [expr {round($::env(BLOCK_EDGE_KEEPOUT) * [$keepout_block getDbUnitsPerMicron])}]
+  set keepout_count 0
+  foreach inst [$keepout_block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    foreach layer [$keepout_tech getLayers] {
+      set name [$layer getName]
+      if {[$layer getType] eq "CUT" && [regexp {^V[2-6]$} $name]} {
+        set sides {west east south north}
+      } elseif {[$layer getType] eq "ROUTING" && $name in {M3 M5 M7}} {
+        set sides {west east}
+      } elseif {[$layer getType] eq "ROUTING" && $name in {M2 M4 M6}} {
+        set sides {south north}
+      } else {
+        continue
+      }
+      foreach side $sides {
+        switch $side {
+          west  { set rect [list [expr {$x0 - $keepout}] $y0 $x0 $y1] }
+          east  { set rect [list $x1 $y0 [expr {$x1 + $keepout}] $y1] }
+          south { set rect [list $x0 [expr {$y0 - $keepout}] $x1 $y0] }
+          north { set rect [list $x0 $y1 $x1 [expr {$y1 + $keepout}]] }
+        }
+        odb::dbObstruction_create $keepout_block $layer {*}$rect
+        incr keepout_count
+      }
+    }
+  }
+  puts "block edge keep-out: $keepout_count routing obstructions of $::env(BLOCK_EDGE_KEEPOUT) um"
+}
+
 # global route
 # M2 and M3 carry the pin access of every cell, so they get less of their capacity.
 set_global_routing_layer_adjustment M2 0.45
