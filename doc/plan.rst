@@ -440,7 +440,11 @@ closer to the abstract than the spacing rule allows (five such violations in run
 full-top-7). The route stage therefore keeps the vertical layers and the vias
 out of a 0.15 um strip outside every macro's side edges, and the horizontal
 layers and the vias out of one outside its north and south edges. Wires still
-reach the edge pins on their own layer.
+reach the edge pins on their own layer. The strips guide the router only. The
+detailed router reports spacing to them, and shorts with them, as violations
+(21 at its 16th iteration in run full-top-8, none against an abstract or another
+net). The ECO does not count those, and the final database and the GDS go
+without the strips.
 
 Scan
 ~~~~

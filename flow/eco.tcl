@@ -197,7 +197,15 @@ if {!$met} {
     error "unparsed violations in $drc_report"
   }
   set at_blocks 0
+  set at_keepouts 0
   foreach {all type sources} $entries {
+    # A violation whose only other source is one of the route stage's keep-out strips is no layout
+    # fault, because final.odb and the GDS go without the strips (flow/eco_write.tcl).
+    set parts [regexp -all -inline {\S+} $sources]
+    if {[lsearch -exact $parts obstruction:] >= 0 && [llength [lsearch -all -not -exact $parts obstruction:]] <= 1} {
+      incr at_keepouts
+      continue
+    }
     if {![regexp {Spacing|EndOfLine|eolKeepOut} $type]} {
       continue
     }
@@ -213,8 +221,8 @@ if {!$met} {
     incr at_blocks $block_source
   }
   set allowed [expr {[info exists ::env(ECO_BLOCK_VIOLATIONS)] ? $::env(ECO_BLOCK_VIOLATIONS) : 0}]
-  puts $handle "$rerouted nets routed again, $violations violations left, $at_blocks of them against a block's abstract"
-  if {$violations > $at_blocks || $at_blocks > $allowed} {
+  puts $handle "$rerouted nets routed again, $violations violations left, $at_blocks of them against a block's abstract, $at_keepouts against a keep-out strip alone"
+  if {$violations > $at_blocks + $at_keepouts || $at_blocks > $allowed} {
     set fallback [open $::env(OUT_DIR)/eco_fallback.txt w]
     puts $fallback "$violations violations after the reroute of $rerouted nets, see $drc_report"
     close $fallback

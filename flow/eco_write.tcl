@@ -35,6 +35,14 @@ foreach line [lrange $lines 1 end] {
 puts "$swaps cells swapped on $database"
 check_placement -verbose
 
+# The route stage's keep-out strips beside the macros guide the router and are no layout, so the
+# hand-off database goes without them.
+set keepouts [$block getObstructions]
+foreach obstruction $keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
+puts "[llength $keepouts] routing keep-outs removed"
+
 # Written before the extraction, which drops the router's patches.
 write_db $::env(OUT_DIR)/final.odb
 write_def $::env(OUT_DIR)/final.def
