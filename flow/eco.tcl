@@ -132,7 +132,6 @@ if {!$met} {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
   remove_fillers
-  global_route -start_incremental
   estimate_new_nets $::env(OUT_DIR)/eco_before.spef
   # The full route that follows changes long nets, so the top repairs with margins: the last run
   # without them came back with slews up to 21% and loads up to 8% over the limits, and setup 22 ps
@@ -163,7 +162,13 @@ if {!$met} {
     }
   }
 
-  global_route -end_incremental
+  # The guides come from a full global route with the route stage's settings. The incremental
+  # route of a repaired net stopped twice in run full-top-8 on a pin that no route segment reached
+  # (GRT-0703), while the same ECO on full-top-7's routed database ran through.
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.3
+  set_global_routing_layer_adjustment M4-$top_layer 0.15
+  global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion
 
   # Every signal wire is routed again from the updated guides. Keeping the wires of untouched nets
   # and routing only the changed ones stopped the detailed router on "pin not visited" guides and a
