@@ -163,6 +163,17 @@ router's violation count, and for a signed-off run also the sign-off deck's.
      - 5 (router, from the ECO's reroute, all spacing to tile abstracts; 3 after detailed routing); deck 0 beyond a stock block's
      - 8,310.1 um2 of cells after the ECO (sign-off), die 462.672 x 311.040 um
 
+   * - full-top-8
+     - 12aad57 (route), 413d96c (ECO)
+     - ``sre_top``
+     - detailed route and the ECO's FF hold session; the ECO's main session stopped twice (GRT-0703), its third attempt is in the record
+     - -10.8 at global route
+     - -31.5 at global route
+     - SS +15.7 at global route; FF -4.2 before the ECO, +8.1 after its first session
+     - 221 (269 after repair)
+     - 12 (router), each against a keep-out strip alone, none against an abstract or between nets
+     - die 462.672 x 311.040 um
+
 Records:
 
 - tile_full_pass.rst: the tile's clock tree, input hold, outline and pins,
@@ -183,6 +194,9 @@ Records:
 - top_full_pass_7.rst: one local clock tree per logic band, the probes of a
   violation repair after routing, the ECO that keeps its reroute, flat timing
   and sign-off (full-top-7).
+- top_full_pass_8.rst: the keep-out strips beside the macros, the shift
+  constraints of the AXI4-Lite ports, the ECO's FF hold session and its
+  estimates for new nets (full-top-8).
 
 - trial_netlist.rst: first synthesis and placement of the tile, and the cell
   counts for each ``PROFILE_TAPS`` (trial-tile-1).
@@ -193,4 +207,5 @@ Records:
 - review_faults.rst: the covering bench runs of six review findings, each
   failing on a copy of the RTL with that fix taken out.
 
-Excerpts of the reports of the latest runs are in tile/ and top/.
+Excerpts of the reports of the latest runs are in tile/ and top/ (full-top-7),
+and in top8/ for full-top-8.

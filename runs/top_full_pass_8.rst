@@ -1,0 +1,70 @@
+Top, eighth full pass
+====================
+
+Run full-top-8 routes the top again from the clock-tree database of
+full-top-7 (same placement and tree, same tile as full-tile-3), at eight
+threads. The route stage ran at commit 12aad57, the ECO at commit 413d96c (the
+route script is the same in both). Three faults of full-top-7 led to it.
+
+- The router's last violations were spacing between top wires and the tiles'
+  abstracts at their side edges. Each sat at a via on the last vertical track
+  before the edge, whose enclosure on the layer below or above came within
+  13 to 61 nm of the abstract's obstruction (``eco_drc.txt`` of full-top-7,
+  read against the routed DEF).
+- Hold at FF on the ``axil_clk`` paths (-3.8 ps) was left by the route stage's
+  setup repair at SS, and the two-corner ECO leaves that clock out.
+- In the shift mode the AXI4-Lite ports counted from the core registers' mean
+  arrival, about 50 ps ahead of the registers behind the divider's gate, which
+  gave -18.1 ps of hold at FF from ``s_axil_arvalid``.
+
+Fixes
+-----
+
+The route stage now keeps vertical layers and vias out of a 0.15 um strip
+outside every macro's side edges, and horizontal layers and vias out of one
+outside its north and south edges (896 obstructions on the 28 macros). The
+shift constraints name the divider's output ``axil_clk`` at the period of
+``clk``, so the AXI4-Lite ports count from their own registers in both modes.
+On the final database of full-top-7, ``signoff run --only
+slack,clocks,sdc,constrained,exceptions`` then showed the shift hold miss from
+``s_axil_arvalid`` gone; the worst shift hold was the same -3.8 ps as in the
+functional mode.
+
+The ECO starts with a session of its own at FF alone, every clock timed, that
+repairs hold with an 8 ps margin. Its repairs, and those of the main session,
+time the nets that they add with placement estimates. Before, those nets had no
+wire at all (EST-0027): in a trial of the ECO on full-top-7's routed database
+(outside the build), a path through two new BUFx2 slew buffers on a long net
+came back from the reroute at -85.8 ps at SS, and the threshold-voltage swaps
+left setup at -49.9 ps.
+
+Route stage
+-----------
+
+The first global route left 221 overflows (146 in full-top-7). Its three repair
+rounds found 1,082, 347 and 217 slew violations (1,786, 511 and 303 buffers)
+and 161, 103 and 29 setup endpoints. After the last route setup was -10.8 ps
+(TNS -31.5 ps) and hold +15.7 ps at SS with global-route parasitics
+(``top8/global_route_timing.txt``), against -16.3 ps and +19.7 ps in full-top-7.
+
+Detailed routing went from 28,091 violations to 12 in 64 iterations and
+1 h 28 min (40 min in full-top-7). Every one of the 12 has a keep-out strip as
+its only source besides one net (``top8/route_drc.txt``): M4 spacing at the
+lowest pin of eight SRAMs' pin edges, next to the strip along their south edge,
+and a pin of ``u_tile_5`` at its south edge. None is against an abstract or
+between nets. The strips guide the router only, and the final database and the
+GDS go without them, so the ECO does not count these (commit 56d301b).
+
+ECO
+---
+
+The first session at FF read hold -4.2 ps (TNS -14.6 ps, scan shifting free)
+and added 48 buffers, for +8.1 ps before the reroute (``top8/eco_hold_ff.txt``).
+
+The main session stopped twice in ``repair_timing -setup`` with GRT-0703 (no
+route segment reaches a pin position) in the incremental global route, after
+repair_design had inserted 416 buffers on 453 nets. The same script had run
+through on full-top-7's routed database, and the second attempt, with the
+keep-out strips taken off for the global router, stopped the same way, so the
+strips are not the cause. Commit 413d96c takes the guides from a full global
+route with the route stage's settings instead.

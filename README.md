@@ -34,7 +34,7 @@ figures are from the sign-off command on the RTL of the same runs.
 | Target | Limit | Measured | Status |
 | --- | --- | --- | --- |
 | Setup at SS (0.63 V, 100 C, 5% OCV, 27 ps), 909 ps | WNS >= 0 | tile +10.2 ps; top +2.2 ps after routing and ECO | met |
-| Hold at SS, TT and FF (8 ps) | >= 0 | tile +1.2 ps worst corner; top -3.8 ps at FF in `func` (14 endpoints), -18.1 ps in `shift` (15 endpoints) | tile met, top open |
+| Hold at SS, TT and FF (8 ps) | >= 0 | tile +1.2 ps worst corner; top -3.8 ps at FF in `func` and in `shift` (14 endpoints; the shift miss of -18.1 ps from `s_axil_arvalid` is gone with the shift constraints of commit `cd97feb`, sign-off's slack check alone) | tile met, top open |
 | Throughput, tready held high | 16 pixels per cycle | 16.000 (run `test=workload`) | met on RTL |
 | No lost or repeated beat, bit-exact | 10 bench runs | all pass on RTL, the synthesized and the final netlists of both levels | met |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | met |
@@ -119,6 +119,17 @@ insertion cap on 19 kernel-set registers (612.0 ps) and top-to-tile setup
 (-51.7 ps). Power is 177.83 mW at TT. The sign-off verdict is SIGNOFF OPEN,
 since every failing check is listed as pending.
 
+Run full-top-8 (`runs/top_full_pass_8.rst`) routes the same tree again with
+keep-out strips beside the macros (commit `12aad57`): detailed routing then
+left no violation against an abstract or between nets, only 12 against the
+strips, which the final database and the GDS go without. Its ECO has a first
+session at FF alone with every clock timed (hold -4.2 to +8.1 ps before the
+reroute) and times the nets that its repairs add with placement estimates. The
+ECO's main session stopped twice on an incremental global-route fault
+(GRT-0703); commit `413d96c` gives it a full global route. That run has not
+reached sign-off in this record, so the top's figures above are still those of
+full-top-7.
+
 Known weaknesses:
 
 - Two mutants survive and are equivalent on every reachable state: the select
@@ -158,4 +169,8 @@ Known weaknesses:
   project's own figures.
 - The locked cell limits (48,000 for the tile, 28,000 for the top) are twice
   the planned sizes of the statement of work (24,000 and 14,000).
+- The tile's final database of full-tile-3 was built by the ECO script of its
+  time. The later ECO script (FF hold session, estimates for new nets, full
+  global route) has been run on the top only, and the tile has not been rebuilt
+  with it.
 - make rebuilds a stage when its inputs' dates change, not their content.
