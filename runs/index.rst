@@ -166,7 +166,7 @@ router's violation count, and for a signed-off run also the sign-off deck's.
    * - full-top-8
      - 12aad57 (route), 413d96c (ECO)
      - ``sre_top``
-     - detailed route and the ECO's FF hold session; the ECO's main session stopped twice (GRT-0703), its third attempt is in the record
+     - detailed route and ECO; the ECO's main session stopped twice (GRT-0703), and its third attempt left 71 violations after 20 iterations and fell back to the routed database with threshold-voltage swaps
      - -10.8 at global route
      - -31.5 at global route
      - SS +15.7 at global route; FF -4.2 before the ECO, +8.1 after its first session

@@ -68,3 +68,18 @@ through on full-top-7's routed database, and the second attempt, with the
 keep-out strips taken off for the global router, stopped the same way, so the
 strips are not the cause. Commit 413d96c takes the guides from a full global
 route with the route stage's settings instead.
+
+The third attempt, at commit 413d96c, ran through its repairs. Before them it
+read setup -38.7 ps (TNS -445.4 ps) and hold -20.9 ps, SS and FF loaded,
+``axil_clk`` left out, scan shifting free (``top8/eco.txt``); the nets of the
+48 hold buffers had no wires at that point. It repaired 460 slew violations
+(416 buffers on 453 nets), 36 setup endpoints and 15 hold endpoints (11
+buffers), routed 53,234 nets globally and then in detail again. Its 20
+detailed-routing iterations ended with 71 violations: 23 against a keep-out
+strip alone, 2 against an abstract and 46 others, most of them shorts of two
+nets (``net20301``, ``net20488``) with the abstracts of ``u_tile_10`` and
+``u_tile_13`` (``top8/eco_drc.txt``). The route stage had needed 64 iterations
+and 1 h 28 min to reach 12 from a similar start, so 20 iterations do not
+converge with the strips in place. The ECO therefore fell back to the route
+stage's database, with threshold-voltage swaps only, and none of its repairs
+are in the final database of this run.

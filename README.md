@@ -126,9 +126,11 @@ strips, which the final database and the GDS go without. Its ECO has a first
 session at FF alone with every clock timed (hold -4.2 to +8.1 ps before the
 reroute) and times the nets that its repairs add with placement estimates. The
 ECO's main session stopped twice on an incremental global-route fault
-(GRT-0703); commit `413d96c` gives it a full global route. That run has not
-reached sign-off in this record, so the top's figures above are still those of
-full-top-7.
+(GRT-0703); commit `413d96c` gives it a full global route. With the strips in
+place its 20 detailed-routing iterations ended with 71 violations (46 of them
+real), so the ECO fell back to the routed database with threshold-voltage
+swaps only. That run has not reached sign-off in this record, so the top's
+figures above are still those of full-top-7.
 
 Known weaknesses:
 
