@@ -83,3 +83,63 @@ and 1 h 28 min to reach 12 from a similar start, so 20 iterations do not
 converge with the strips in place. The ECO therefore fell back to the route
 stage's database, with threshold-voltage swaps only, and none of its repairs
 are in the final database of this run.
+
+Final database and checks
+-------------------------
+
+``flow/eco_write.tcl`` applied the 43 swaps to the route stage's database and
+removed the 896 keep-out strips (``top8/eco_write.txt``). Extracted parasitics,
+one corner a session (``top8/final_timing.txt``): SS setup -4.5 ps (TNS
+-5.8 ps), hold +0.7 ps; FF setup +227.7 ps, hold -2.1 ps.
+
+A sign-off run of the routing, slack and electrical checks alone on this
+database (``signoff run --only routing,slack,electrical``) read:
+
+===============================  ====================  =======================
+Check                            full-top-7            full-top-8
+===============================  ====================  =======================
+Router violations                5 (at two abstracts)  none; the routing check passes
+Setup at SS                      +2.2 ps               -4.5 ps (2 endpoints)
+Hold at FF, func and shift       -3.8 ps (14)          -2.1 ps (1)
+Hold in shift, from ports        -18.1 ps              met
+Slew pins over 320 ps at SS      18                    43, worst 465.2 ps
+===============================  ====================  =======================
+
+The routing check failed only because signoff/pending still listed the router
+violations of full-top-7; that row was removed. Setup, hold and slew are the
+route stage's own, since the ECO's repairs did not land.
+
+``checks/flat_timing.sh`` (``top8/flat_timing.txt``, CSV tables beside it)
+fails at both corners on setup across the boundary and hold at FF:
+
+=========================================  ==============  ==============
+Figure                                     full-top-7      full-top-8
+=========================================  ==============  ==============
+Tile skew at SS, against 100 ps            94.9 ps         83.8 ps
+Tile skew at FF                            62.4 ps         54.1 ps
+Insertion on ``clk`` at SS, against 600    612.0 ps        581.3 ps
+Insertion on ``axil_clk`` at SS, 700       589.5 ps        563.9 ps
+Top-to-tile setup at SS                    -51.7 ps        -49.9 ps
+Tile-to-top setup at SS                    +22.4 ps        +46.5 ps
+Hold inside the top at FF                  -3.8 ps         -2.1 ps
+Tile-to-top hold at FF                     +6.6 ps         -0.6 ps
+=========================================  ==============  ==============
+
+The insertion is now met on every clock pin. The cause of the 30.7 ps drop on
+``kset_east[185]`` was not read. The worst top-to-tile path runs
+from ``blur_west[38]`` to ``u_tile_15/rwin_blur_q[38]``.
+
+``checks/scan_flush.py`` passes on all sixteen chains of the final netlist
+(``top8/scan_flush.txt``), and ``checks/slvt_share.py`` reads 0% SLVT.
+
+Next
+----
+
+The strips end the violations at the abstracts, but they slowed detailed
+routing to 64 iterations, and the strips' corners at the SRAMs' lowest pins and
+at one tile pin leave violations of their own. The next run should end the
+strips short of the macros' corners and give the ECO's reroute the route
+stage's iteration count, so that its repairs land. The ECO's first session's
+hold buffers were still unrouted when the main session read its parasitics
+(hold -20.9 ps there against +8.1 ps before), so that session should route
+them first or be judged with their estimates.
