@@ -166,13 +166,13 @@ router's violation count, and for a signed-off run also the sign-off deck's.
    * - full-top-8
      - 12aad57 (route), 413d96c (ECO)
      - ``sre_top``
-     - detailed route and ECO; the ECO's main session stopped twice (GRT-0703), and its third attempt left 71 violations after 20 iterations and fell back to the routed database with threshold-voltage swaps
-     - -10.8 at global route
-     - -31.5 at global route
-     - SS +15.7 at global route; FF -4.2 before the ECO, +8.1 after its first session
+     - sign-off run, SIGNOFF OPEN (open: slack, electrical, record); 27 checks pass, routing among them; the ECO's reroute left 71 violations and fell back to the routed database with 43 threshold-voltage swaps
+     - -4.5 (SS, 2 endpoints; -10.8 at global route)
+     - -5.8
+     - SS +0.7, FF -2.1 in func and shift (1 endpoint)
      - 221 (269 after repair)
-     - 12 (router), each against a keep-out strip alone, none against an abstract or between nets
-     - die 462.672 x 311.040 um
+     - 12 (router), each against a keep-out strip alone, which the final database goes without; sign-off's routing check passes; deck 0 beyond a stock block's
+     - 8,290.2 um2 of cells (sign-off), die 462.672 x 311.040 um
 
 Records:
 

@@ -132,6 +132,16 @@ from ``blur_west[38]`` to ``u_tile_15/rwin_blur_q[38]``.
 ``checks/scan_flush.py`` passes on all sixteen chains of the final netlist
 (``top8/scan_flush.txt``), and ``checks/slvt_share.py`` reads 0% SLVT.
 
+Sign-off
+--------
+
+The full ``signoff run signoff/sre_top.toml`` (``top8/signoff.txt``), with the
+routing row removed from signoff/pending, ends with SIGNOFF OPEN: 27 checks
+pass, among them routing, DRC on the 301 windows that the deck drew of 1,504,
+LVS, gate-level runs, equivalence, mutants, coverage, power (177.85 mW at TT)
+and IR drop (1.307% on VDD, 1.208% on VSS). Open: slack and electrical, with
+the figures above, and the record.
+
 Next
 ----
 

@@ -12,42 +12,43 @@ The block is built on ASAP7 at 1.1 GHz as sixteen hardened tiles (`sre_tile`,
 one per pixel lane) under a top (`sre_top`) that holds twelve
 `fakeram7_64x256` SRAMs, the AXI4-Lite registers, row sequencing, stall and the
 broadcast to the tiles. The tile is signed off (SIGNOFF PASS). The top is
-routed, filled and streamed to GDS and passes every sign-off check but hold,
-slew, five router violations and the record; it is not signed off, and the
-status below lists what is open.
+routed, filled and streamed to GDS and passes every sign-off check but slack,
+slew and the record; it is not signed off, and the status below lists what is
+open.
 
 ![Routed tile](runs/tile/final.png)
 
 *`sre_tile` after routing, fill and ECO (run full-tile-3): 46.656 x 93.960 um,
 pins along the south edge, which faces the spine, and the M6 supply straps.
-The routed top is in `runs/top/final.png`.*
+The routed top of run full-top-8 is in `runs/top8/final.png`.*
 
 ## Targets and results
 
 Tile figures come from `signoff run signoff/sre_tile.toml` on run full-tile-3,
 commit `99318da` (runs/tile/signoff.txt); the tile of commit `0d52a2f` rebuilds
 to the same figures and passes again. Top figures come from `signoff run
-signoff/sre_top.toml` and the project's checks on run full-top-7, commit
-`6f70b70` (runs/top/, runs/top_full_pass_7.rst). Bench, coverage and mutant
+signoff/sre_top.toml` and the project's checks on run full-top-8, route stage
+at commit `12aad57` and ECO at commit `413d96c` (runs/top8/,
+runs/top_full_pass_8.rst). Bench, coverage and mutant
 figures are from the sign-off command on the RTL of the same runs.
 
 | Target | Limit | Measured | Status |
 | --- | --- | --- | --- |
-| Setup at SS (0.63 V, 100 C, 5% OCV, 27 ps), 909 ps | WNS >= 0 | tile +10.2 ps; top +2.2 ps after routing and ECO | met |
-| Hold at SS, TT and FF (8 ps) | >= 0 | tile +1.2 ps worst corner; top -3.8 ps at FF in `func` and in `shift` (14 endpoints; the shift miss of -18.1 ps from `s_axil_arvalid` is gone with the shift constraints of commit `cd97feb`, sign-off's slack check alone) | tile met, top open |
+| Setup at SS (0.63 V, 100 C, 5% OCV, 27 ps), 909 ps | WNS >= 0 | tile +10.2 ps; top -4.5 ps (2 endpoints), since the ECO fell back (+2.2 ps in full-top-7) | tile met, top open |
+| Hold at SS, TT and FF (8 ps) | >= 0 | tile +1.2 ps worst corner; top -2.1 ps at FF in `func` and `shift` (1 endpoint); the shift miss from the AXI4-Lite ports of full-top-7 is gone | tile met, top open |
 | Throughput, tready held high | 16 pixels per cycle | 16.000 (run `test=workload`) | met on RTL |
 | No lost or repeated beat, bit-exact | 10 bench runs | all pass on RTL, the synthesized and the final netlists of both levels | met |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | met |
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30; top 29 of 30 and 19 of 20 | met |
 | Freeze after tready falls | within 4 cycles | third edge, RTL assertion `freeze_rule` | met on RTL |
 | SLVT share | at most 35% per level | 0% (RVT and LVT only), `checks/slvt_share.py` | met |
-| Clock insertion | 600 ps (700 ps on `axil_clk`) | flat timing of the routed hierarchy at SS: 413.4 to 612.0 ps (19 of 46,001 pins over), axil_clk up to 589.5 ps | clk open, axil_clk met |
-| Skew across all tiles | 100 ps | 94.9 ps at SS, 62.4 ps at FF (flat timing) | met |
+| Clock insertion | 600 ps (700 ps on `axil_clk`) | flat timing of the routed hierarchy at SS: 409.8 to 581.3 ps, axil_clk up to 563.9 ps | met |
+| Skew across all tiles | 100 ps | 83.8 ps at SS, 54.1 ps at FF (flat timing) | met |
 | Outline | about 1.5:1, 58% tile utilization | 462.672 x 311.040 um, 1.49:1; tile 57.1% | met |
-| Static IR drop | 1% tile, 2% top | tile 0.44%; top 1.34% on VDD, 1.24% on VSS, at the bumps | met |
-| DRC, LVS | clean | both levels: no rule beyond a stock block's on the deck's windows (the top's 301 of 1,504), LVS pass; the top's router leaves 5 spacing violations at two tile abstracts' common edge | deck met, router open |
-| Slew at the top | 320 ps (`set_max_transition`) | 18 pins over at SS, worst 366.8 ps at a tile's `kset_taps` pin | open |
-| Flat setup across the tile boundary | >= 0 | top-to-tile -51.7 ps, tile-to-top +22.4 ps at SS | top-to-tile open |
+| Static IR drop | 1% tile, 2% top | tile 0.44%; top 1.31% on VDD, 1.21% on VSS, at the bumps | met |
+| DRC, LVS | clean | both levels: no rule beyond a stock block's on the deck's windows (the top's 301 of 1,504), LVS pass, sign-off's routing check pass | met |
+| Slew at the top | 320 ps (`set_max_transition`) | 43 pins over at SS, worst 465.2 ps, and one output over its capacitance limit (18 pins in full-top-7) | open |
+| Flat setup across the tile boundary | >= 0 | top-to-tile -49.9 ps, tile-to-top +46.5 ps at SS; tile-to-top hold -0.6 ps at FF | top-to-tile open |
 | Tile cells | about 24,000 planned | 13,323 synthesized, 14,353 placed | below plan |
 | Top cells of its own | about 14,000 planned | 34,815 synthesized | above plan |
 
@@ -97,40 +98,36 @@ RTL change, and the tile's RTL is unchanged since `9e725df`.
 
 Closed: the tile, signed off with SIGNOFF PASS on every check (run
 full-tile-3, commit `99318da`, rebuilt unchanged since); the scan chains of
-both levels (the scan flush passes on the top's final netlist of full-top-7);
-the own clock trees and the skew across the tiles (flat timing of full-top-7);
-the outline; the bump plan (`signoff/sre_top.bumps.toml`, generated by `make
-top-bumps`); the four-state reset check; the SLVT share (0%). In full-top-7
-the top passes the sign-off command's gate-level runs, equivalence, RTL
-comparison, structure, mutants, coverage, power, IR drop, LVS, clock,
-crossing and constraint checks, and setup at every corner.
+both levels (the scan flush passes on the top's final netlist of full-top-8);
+the own clock trees, the insertion cap and the skew across the tiles (flat
+timing of full-top-8); the outline; the bump plan (`signoff/sre_top.bumps.toml`,
+generated by `make top-bumps`); the four-state reset check; the SLVT share
+(0%). In full-top-8 the top passes 27 checks of the sign-off command, among
+them routing, DRC on the deck's windows, LVS, gate-level runs, equivalence,
+RTL comparison, mutants, coverage, power (177.85 mW at TT), IR drop, clock,
+crossing and constraint checks.
 
-The top's run full-top-7 (commit `6f70b70`, `runs/top_full_pass_7.rst`) ends
-with hold, slew, routing and the record open. Its clock tree has a
-local tree for each logic band, which took FF hold from -26.3 to -3.8 ps, and
-its ECO now keeps a reroute whose only violations are spacing to a tile's
-abstract, so the ECO's repairs are in the final database. Open, each with its
-figure in signoff/pending: hold at FF on AXI4-Lite register paths (-3.8 ps),
-which the ECO leaves out, and in the shift mode (-18.1 ps at FF, from
-`s_axil_arvalid`), which no repair stage times; 18 pins over the 320 ps slew
-limit on the kernel broadcast into the tiles; 5 router violations at the west
-edge of `u_tile_2` and the east edge of `u_tile_13`; and in flat timing the
-insertion cap on 19 kernel-set registers (612.0 ps) and top-to-tile setup
-(-51.7 ps). Power is 177.83 mW at TT. The sign-off verdict is SIGNOFF OPEN,
-since every failing check is listed as pending.
+Run full-top-8 (`runs/top_full_pass_8.rst`) routes the clock tree of
+full-top-7 again with keep-out strips beside the macros (commit `12aad57`).
+Detailed routing then left no violation against an abstract or between nets,
+only 12 against the strips, which the final database and the GDS go without,
+and sign-off's routing check passes (5 violations in full-top-7). The shift
+constraints now count the AXI4-Lite ports from their own registers (commit
+`cd97feb`), which ends the shift hold miss from `s_axil_arvalid`. The ECO has a
+first session at FF alone with every clock timed (hold -4.2 to +8.1 ps before
+the reroute) and times the nets that its repairs add with placement estimates.
+Its main session stopped twice on an incremental global-route fault
+(GRT-0703), and commit `413d96c` gives it a full global route. With the strips
+in place its 20 detailed-routing iterations then ended with 71 violations (46
+of them real), so the ECO fell back to the routed database with 43
+threshold-voltage swaps, and none of its repairs landed.
 
-Run full-top-8 (`runs/top_full_pass_8.rst`) routes the same tree again with
-keep-out strips beside the macros (commit `12aad57`): detailed routing then
-left no violation against an abstract or between nets, only 12 against the
-strips, which the final database and the GDS go without. Its ECO has a first
-session at FF alone with every clock timed (hold -4.2 to +8.1 ps before the
-reroute) and times the nets that its repairs add with placement estimates. The
-ECO's main session stopped twice on an incremental global-route fault
-(GRT-0703); commit `413d96c` gives it a full global route. With the strips in
-place its 20 detailed-routing iterations ended with 71 violations (46 of them
-real), so the ECO fell back to the routed database with threshold-voltage
-swaps only. That run has not reached sign-off in this record, so the top's
-figures above are still those of full-top-7.
+Open, each with its figure in signoff/pending: setup -4.5 ps at SS on two
+endpoints and hold -2.1 ps at FF on one, 43 slew pins and one capacitance pin,
+which are the route stage's own since the ECO fell back; in flat timing,
+top-to-tile setup (-49.9 ps at SS) and tile-to-top hold at FF (-0.6 ps); and
+the record. The sign-off verdict is SIGNOFF OPEN, since every failing check is
+listed as pending.
 
 Known weaknesses:
 
@@ -149,13 +146,17 @@ Known weaknesses:
 - The tile's clock spread is 70 ps at SS against the plan's 30 ps, by design:
   its input registers take the clock 35 ps early to meet the port hold check.
   With the 25 ps between the tiles after routing, the skew across the tiles is
-  94.9 ps at SS (full-top-7), 5 ps inside the 100 ps limit. A tile without the
+  83.8 ps at SS (full-top-8), 16 ps inside the 100 ps limit. A tile without the
   early clock needed four times the hold buffers and did not route
   (runs/top_full_pass_6.rst).
-- The ECO keeps its reroute when it leaves up to 8 violations and all of them
-  are spacing to a tile's abstract (`ECO_BLOCK_VIOLATIONS`), so the top's final
-  database carries such violations by rule until the abstract or the pin access
-  at the tiles' side edges is fixed. Rerouting the nets around them made more.
+- The ECO keeps its reroute when it leaves up to 8 violations that are all
+  spacing to a tile's abstract (`ECO_BLOCK_VIOLATIONS`), and it does not count
+  violations against the keep-out strips alone, since the final database goes
+  without the strips. In full-top-8 the ECO fell back, so neither rule decided
+  its final database.
+- The keep-out strips run up to the macros' corners, where they meet the
+  lowest pins of the SRAMs' pin edges; the router's 12 violations against them
+  sit there, and they slowed detailed routing to 64 iterations.
 - Run full-top-7's route stage ran a script with a repair step after detailed
   routing that was withdrawn before it was reached; the stage stopped after its
   routed database, and the fill, the rest of the committed script, ran in a
