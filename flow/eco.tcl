@@ -142,7 +142,10 @@ if {!$met} {
   if {$::env(ECO_REPAIR) eq "design"} {
     repair_design -slew_margin $margin(slew) -cap_margin $margin(cap)
   }
-  repair_timing -setup -setup_margin $margin(setup) -skip_pin_swap
+  # No buffer is removed. In run full-top-8 removing two placement buffers in the channels beside
+  # u_tile_13 and u_tile_10 joined a spine net to a net that crosses the tile, which has no free
+  # horizontal layer, and the reroute left 46 shorts through the two tiles.
+  repair_timing -setup -setup_margin $margin(setup) -skip_pin_swap -skip_buffer_removal
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3}]
   set_case_analysis 0 [get_ports scan_en]
@@ -161,6 +164,50 @@ if {!$met} {
       $inst setPlacementStatus PLACED
     }
   }
+
+  # The route stage's keep-out strips stay only along the macro edges that carry signal pins. The
+  # memories' pins are all on their west edge, and in run full-top-8 the router's last violations
+  # stood between the south strips and each memory's lowest read-data pin. A pin belongs to the
+  # edge that it is nearest.
+  set macro_edges {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set edges {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set distances [list \
+        [expr {[$pin xMin] - [$box xMin]}] west [expr {[$box xMax] - [$pin xMax]}] east \
+        [expr {[$pin yMin] - [$box yMin]}] south [expr {[$box yMax] - [$pin yMax]}] north]
+      dict set edges [lindex [lsort -integer -stride 2 -index 0 $distances] 1] 1
+    }
+    lappend macro_edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [dict keys $edges]]
+  }
+  set strips_removed 0
+  foreach obstruction [$block getObstructions] {
+    set rect [$obstruction getBBox]
+    foreach macro $macro_edges {
+      lassign $macro x0 y0 x1 y1 edges
+      set side ""
+      if {[$rect xMax] == $x0 && [$rect yMin] >= $y0 && [$rect yMax] <= $y1} { set side west }
+      if {[$rect xMin] == $x1 && [$rect yMin] >= $y0 && [$rect yMax] <= $y1} { set side east }
+      if {[$rect yMax] == $y0 && [$rect xMin] >= $x0 && [$rect xMax] <= $x1} { set side south }
+      if {[$rect yMin] == $y1 && [$rect xMin] >= $x0 && [$rect xMax] <= $x1} { set side north }
+      if {$side ne ""} {
+        if {$side ni $edges} {
+          odb::dbObstruction_destroy $obstruction
+          incr strips_removed
+        }
+        break
+      }
+    }
+  }
+  puts $handle "$strips_removed keep-out strips removed along macro edges without signal pins"
 
   # The guides come from a full global route with the route stage's settings. The incremental
   # route of a repaired net stopped twice in run full-top-8 on a pin that no route segment reached
@@ -181,11 +228,11 @@ if {!$met} {
     }
   }
   set drc_report [stage_report eco_drc.rpt]
-  detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 
   # A reroute that leaves violations is not used: the routed input database is kept, and a second
-  # session with ECO_REPAIR=0 swaps threshold voltages on it (see the Makefile). Twenty rounds
-  # bound the time of a reroute that does not converge. The exception is spacing to a hardened
+  # session with ECO_REPAIR=0 swaps threshold voltages on it (see the Makefile). ECO_ROUTE_ITERATIONS
+  # bounds the time of a reroute that does not converge. The exception is spacing to a hardened
   # block's abstract, up to ECO_BLOCK_VIOLATIONS of them and no short. The router leaves a few of
   # those next to the tiles' side-edge pins whatever it is given (one after 64 iterations of the
   # route stage, three after 40 of the ECO, more when only the nets around them were routed
