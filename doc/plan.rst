@@ -348,10 +348,18 @@ top-to-tile transfer takes one full cycle. Its ports are listed in the interface
 document.
 
 Each tile output leaves through a BUFx6f, because the top's wires to the spine
-load it with up to about 30 fF. The tile's Liberty views have scalar setup and
-hold values and no slew limit on their pins, so the top's constraints set the
-320 ps slew limit on the whole design, and the repairs then keep every edge
-into a tile within it. Flat timing of the routed hierarchy checks the rest.
+load it with up to about 30 fF. The top's constraints set the 320 ps slew limit
+on the whole design, and the repairs keep every edge into a tile within it.
+
+Within that limit a slow edge still costs time at the tile's first buffer. In
+run full-top-8 a 181 ps edge at ``u_tile_15/rwin_blur[38]`` made that buffer
+about 100 ps slower than at zero slew, and flat timing missed setup by 49.9 ps
+where the top, with a model of scalar constraints, saw +1.2 ps. The views are
+therefore written once for each input transition of 5, 50, 100, 200 and 320 ps,
+and every setup and hold constraint of a data input becomes a table over the
+transition at that pin (``flow/views.tcl``). On the same database the top then
+reads -41.3 ps at that pin. Flat timing of the routed hierarchy checks the
+rest.
 
 Clocks and modes
 ----------------
@@ -434,6 +442,14 @@ every other net with the extracted SPEF. Before, the new nets had no wire at
 all, and a path through two new slew buffers on a long net came back from the
 reroute at -85.8 ps.
 
+The ECO's setup repair removes no buffer. Over a tile only M7 is free, and it
+runs north to south, so a net between the channels on either side of a tile
+has to detour through the spine. In run full-top-8 the repair removed two
+placement buffers in such channels, joined a spine net to a net that crossed
+``u_tile_13`` (and another one at ``u_tile_10``), and the reroute left 45 shorts
+through the two tiles. The reroute gets up to 64 iterations, as the route stage
+does.
+
 The tiles' abstracts obstruct M1 to M6 up to their outline. The detailed router
 put vias on the last track before a tile's side edge, and their enclosures stood
 closer to the abstract than the spacing rule allows (five such violations in run
@@ -445,6 +461,12 @@ detailed router reports spacing to them, and shorts with them, as violations
 (21 at its 16th iteration in run full-top-8, none against an abstract or another
 net). The ECO does not count those, and the final database and the GDS go
 without the strips.
+
+Along an edge without signal pins a strip guides no wire. The memories' pins are
+all on one side edge, and their lowest read-data pin lies 0.048 um above the
+south edge, so a wire to it stood against the south strip (23 of the ECO's
+violations in run full-top-8). The ECO therefore removes every strip along a
+macro edge that no signal pin is nearest to before it routes again.
 
 Scan
 ~~~~
