@@ -174,6 +174,17 @@ router's violation count, and for a signed-off run also the sign-off deck's.
      - 12 (router), each against a keep-out strip alone, which the final database goes without; sign-off's routing check passes; deck 0 beyond a stock block's
      - 8,290.2 um2 of cells (sign-off), die 462.672 x 311.040 um
 
+   * - full-tile-4
+     - 8395419
+     - ``sre_tile``
+     - sign-off, SIGNOFF PASS; rebuilt from an empty build folder, netlist, DEF, SPEF and LEF equal to full-tile-3's (but the SPEF's date), Liberty views now with constraint tables over the input transition
+     - +10.2
+     - 0
+     - FF +1.2 (sign-off), SS +18.8
+     - 0
+     - 0 (router and deck)
+     - 2,327.8 um2 of cells
+
 Records:
 
 - tile_full_pass.rst: the tile's clock tree, input hold, outline and pins,
