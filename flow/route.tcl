@@ -14,6 +14,9 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # of full-top-7 kept five such violations, all at tile side edges). A strip of BLOCK_EDGE_KEEPOUT
 # um outside each side edge takes the vertical layers and the vias, and outside the north and south
 # edges the horizontal layers and the vias, so wires reach the edge pins straight on their own layer.
+# Only edges with signal pins get strips, a pin belonging to the edge that it is nearest. The
+# memories' lowest read-data pin lies 0.048 um above their south edge, and in run full-top-8 the
+# router's last 12 violations stood between such pins and the south strips.
 if {[info exists ::env(BLOCK_EDGE_KEEPOUT)]} {
   set keepout_block [ord::get_db_block]
   set keepout_tech [ord::get_db_tech]
@@ -25,6 +28,16 @@ if {[info exists ::env(BLOCK_EDGE_KEEPOUT)]} {
     }
     set box [$inst getBBox]
     lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set pin_edges {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set distances [list [expr {[$pin xMin] - $x0}] west [expr {$x1 - [$pin xMax]}] east \
+        [expr {[$pin yMin] - $y0}] south [expr {$y1 - [$pin yMax]}] north]
+      dict set pin_edges [lindex [lsort -integer -stride 2 -index 0 $distances] 1] 1
+    }
     foreach layer [$keepout_tech getLayers] {
       set name [$layer getName]
       if {[$layer getType] eq "CUT" && [regexp {^V[2-6]$} $name]} {
@@ -37,6 +50,9 @@ if {[info exists ::env(BLOCK_EDGE_KEEPOUT)]} {
         continue
       }
       foreach side $sides {
+        if {![dict exists $pin_edges $side]} {
+          continue
+        }
         switch $side {
           west  { set rect [list [expr {$x0 - $keepout}] $y0 $x0 $y1] }
           east  { set rect [list $x1 $y0 [expr {$x1 + $keepout}] $y1] }
