@@ -174,6 +174,28 @@ router's violation count, and for a signed-off run also the sign-off deck's.
      - 12 (router), each against a keep-out strip alone, which the final database goes without; sign-off's routing check passes; deck 0 beyond a stock block's
      - 8,290.2 um2 of cells (sign-off), die 462.672 x 311.040 um
 
+   * - full-top-9
+     - 12aad57 (route, from full-top-8), 578082e (ECO)
+     - ``sre_top``
+     - sign-off run, SIGNOFF OPEN (open: slack, electrical, record); 27 checks pass; the ECO's reroute was stopped in its 51st detailed-routing iteration (9 violations from the 22nd to the 46th, 12 after the 50th), and the fallback gave 129 threshold-voltage swaps; tile views with constraint tables
+     - -4.5 (SS, 2 endpoints; -45.2 before the ECO with the table views)
+     - -5.8
+     - SS +0.7, FF -2.1 (1 endpoint)
+     - 221 (route stage of full-top-8)
+     - 12 (router, route stage of full-top-8), each against a keep-out strip alone
+     - 8,290 um2 of cells, die 462.672 x 311.040 um
+
+   * - full-top-10
+     - 578082e
+     - ``sre_top``
+     - detailed routing, second iteration (4,406 violations), stopped: global-route setup far from met with the table views, from broadcast nets that cross the tiles
+     - -109.5 at global route (-10.8 in full-top-8)
+     - -350.5 at global route
+     - SS +31.7 at global route
+     - 227 (152 after repair)
+     - not finished
+     - die 462.672 x 311.040 um
+
    * - full-tile-4
      - 8395419
      - ``sre_tile``
@@ -208,6 +230,9 @@ Records:
 - top_full_pass_8.rst: the keep-out strips beside the macros, the shift
   constraints of the AXI4-Lite ports, the ECO's FF hold session and its
   estimates for new nets (full-top-8).
+- top_full_pass_9.rst: the ECO without buffer removal, the strips along pin
+  edges only, the tile's views with constraint tables, and the top from
+  synthesis with them (full-top-9, full-top-10).
 
 - trial_netlist.rst: first synthesis and placement of the tile, and the cell
   counts for each ``PROFILE_TAPS`` (trial-tile-1).
@@ -219,4 +244,4 @@ Records:
   failing on a copy of the RTL with that fix taken out.
 
 Excerpts of the reports of the latest runs are in tile/ and top/ (full-top-7),
-and in top8/ for full-top-8.
+in top8/ for full-top-8, and in top9/ for full-top-9.
