@@ -119,8 +119,8 @@ which turned the top's +1.2 ps at the pin where flat timing missed by 49.9 ps
 into -41.3 ps. The reroute reached 9 violations at its 22nd iteration and kept
 them to the 46th, then slowed to 22 minutes for a third of one iteration and
 was stopped. The fallback's 129 threshold-voltage swaps on the routed database
-met the 57 setup misses of the repair but two, and flat top-to-tile setup went
-from -49.9 to -6.8 ps.
+met the 48 setup misses that the table views show on that database but two,
+and flat top-to-tile setup went from -49.9 to -6.8 ps.
 
 Run full-top-10 built the top from synthesis with the table views and the
 strips along pin edges only (commit `578082e`). Its global-route setup was
