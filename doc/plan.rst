@@ -402,6 +402,13 @@ arrival with no delay outside, and the early clock meets it without a chain of
 hold buffers on every input. After routing, insertion from the clock pin is
 120 to 188 ps at SS (mean 153 ps) and 71 to 111 ps at FF.
 
+The tile's ``adv`` pin enables all of its 138 clone gates and arrives 600 ps
+into the cycle, so its fan-out is built the same way at placement: the gates
+are grouped by location, 12 at most, with a BUFx12f at the centre of each group
+under the pin's buffer. Left to the resizer, the fan-out had grown three
+buffers deep in one placement and five in another, and the deep one missed the
+gates' setup by 22 ps.
+
 The top has one tap in the spine for each column of two tiles. The memory row
 fills the spine's centre except for the six pin gaps, so each tap stands, fixed
 on the row, in the gap nearest its column, at the spine's centre line: its wires
@@ -569,10 +576,15 @@ bands) and four gaps of about 10 um tall, rounded up to the 2.16 um row grid:
 462.672 x 311.040 um, 1.49:1.
 
 The tile's pins sit on the south edge (M3 and M5) and at the south ends of the
-two side edges (M4): 346 window, class and pixel bits on M3, split evenly
-either side of the clock pin, 300 kernel taps on M5, and 100 kernel taps and the
-90 blur coefficient bits on M4, starting 10 um up each side edge to keep the
-corners clear.
+two side edges (M4). The kernel taps (400 bits, M5) and the blur coefficients
+(90 bits, M3) go to every tile, so they sit on the south edge, where the
+spine's nets reach each tile straight from below. With some of them on the side
+edges, the top's nets to them ran over the tiles from one channel to the next,
+and global route in run full-top-10 missed setup by 109.5 ps on the slow edges
+that they gave at the tile pins. The side edges take 95 bits each of the tile's own windows,
+coverage on the west and orientations on the east, starting 10 um up the edge
+to keep the corners clear. The remaining window, class and pixel bits share M3
+on the south edge, split evenly either side of the clock pin.
 
 Power
 ~~~~~

@@ -132,6 +132,20 @@ if {!$met} {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
   remove_fillers
+
+  # Every signal wire is routed again from new guides, so the wires go before the repairs. With
+  # the tile's routed wires in place, OpenROAD 26Q2 stopped with a segmentation fault in the first
+  # resizing move of repair_timing (GlobalRouter::addDirtyNet, called from dbInst::swapMaster).
+  # Keeping the wires of untouched nets and routing only the changed ones stopped the detailed
+  # router on "pin not visited" guides and a connectivity break at a port net, with incremental
+  # guides and with a full global route alike.
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
   estimate_new_nets $::env(OUT_DIR)/eco_before.spef
   # The full route that follows changes long nets, so the top repairs with margins: the last run
   # without them came back with slews up to 21% and loads up to 8% over the limits, and setup 22 ps
@@ -217,16 +231,6 @@ if {!$met} {
   set_global_routing_layer_adjustment M4-$top_layer 0.15
   global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion
 
-  # Every signal wire is routed again from the updated guides. Keeping the wires of untouched nets
-  # and routing only the changed ones stopped the detailed router on "pin not visited" guides and a
-  # connectivity break at a port net, with incremental guides and with a full global route alike.
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
   set drc_report [stage_report eco_drc.rpt]
   detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 

@@ -116,24 +116,27 @@ place_pin -pin_name clk -layer M5 -location [list $middle 0] -pin_size [dict get
 spread_pins [port_bits {scan_in adv}] M3 south [expr {$middle - 1.0}] [expr {$middle - 0.2}]
 spread_pins [port_bits {scan_en scan_out}] M3 south [expr {$middle + 0.2}] [expr {$middle + 1.0}]
 
-# Windows and results on M3, as many bits west of the clock as east of it so that neither half of
-# the edge crowds: coverage windows and classes from the west, orientations and pixels from the east.
-set m3_bits [port_bits {grad_cov cls_out rwin_cov rwin_orient pix_out}]
+# The blur coefficients and the kernel taps go to every tile, so all of their pins sit on the
+# south edge, where the spine's nets reach them straight. With pins on the side edges, the top's
+# nets to them ran across the tiles from one channel to the next (run full-top-10).
+set taps [port_bits kset_taps]
+set half [expr {[llength $taps] / 2}]
+spread_pins [lrange $taps 0 [expr {$half - 1}]] M5 south $edge_start [expr {$middle - 0.4}]
+spread_pins [lrange $taps $half end] M5 south [expr {$middle + 0.4}] $edge_end
+
+# Each tile's own windows fill the south ends of the side edges, coverage on the west and
+# orientations on the east, and the rest share M3 on the south edge with the blur coefficients
+# and the results, as many bits west of the clock as east of it.
+set side_count 95
+set coverage [port_bits {grad_cov rwin_cov}]
+set orientation [port_bits rwin_orient]
+set west_side [lrange $coverage 0 [expr {$side_count - 1}]]
+set east_side [lrange $orientation end-[expr {$side_count - 1}] end]
+set m3_bits [concat [lrange $coverage $side_count end] [port_bits {cls_out rwin_blur}] \
+  [lrange $orientation 0 end-$side_count] [port_bits pix_out]]
 set half [expr {[llength $m3_bits] / 2}]
 spread_pins [lrange $m3_bits 0 [expr {$half - 1}]] M3 south $edge_start [expr {$middle - 1.2}]
 spread_pins [lrange $m3_bits $half end] M3 south [expr {$middle + 1.2}] $edge_end
-
-# Kernel taps: the middle 300 on M5 beside the clock, the outer 100 on M4 at the south ends of the
-# side edges with the blur coefficients, so that the input registers spread along three edges.
-set taps [port_bits kset_taps]
-set blur [port_bits rwin_blur]
-set side_count 50
-set west_side [concat [lrange $taps 0 [expr {$side_count - 1}]] [lrange $blur 0 44]]
-set east_side [concat [lrange $taps end-[expr {$side_count - 1}] end] [lrange $blur 45 end]]
-set south_taps [lrange $taps $side_count end-$side_count]
-set half [expr {[llength $south_taps] / 2}]
-spread_pins [lrange $south_taps 0 [expr {$half - 1}]] M5 south $edge_start [expr {$middle - 0.4}]
-spread_pins [lrange $south_taps $half end] M5 south [expr {$middle + 0.4}] $edge_end
 
 # The side pins start 10 um up the edge, clear of the corners where the edge's own pins turn in.
 set side_start [expr {$margin_y + 10.0}]

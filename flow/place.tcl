@@ -32,6 +32,49 @@ set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
 insert_buffer -net [$scan_enable getName] -buffer_cell BUFx4_ASAP7_75t_$::env(PRIMARY_VT) \
   -buffer_name scan_en_buffer -net_name scan_en_buffered
 
+# Clock-gate enable tree
+# ENABLE_PORT drives every clock gate in the block and arrives late, because the top spends most
+# of the period on it. Left to the resizer, its fan-out to 138 gates grew five buffers deep in one
+# placement and three in another, and the deep one missed the gates' setup by 22 ps. The gates are
+# grouped by location instead, with one buffer at the centre of each group, so every gate is two
+# buffers from the pin.
+if {[info exists ::env(ENABLE_PORT)]} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $::env(ENABLE_PORT)] getNet]
+  set input_buffers [lmap iterm [$port_net getITerms] {$iterm getInst}]
+  if {[llength $input_buffers] != 1} {
+    error "$::env(ENABLE_PORT) drives [llength $input_buffers] cells, not its one port buffer"
+  }
+  set enable_net [[[lindex $input_buffers 0] findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list $iterm {*}[pin_xy $iterm]]
+    }
+  }
+  set branch_master [[ord::get_db] findMaster $::env(ENABLE_BUFFER)]
+  set index 0
+  foreach group [bisect $sinks $::env(ENABLE_FANOUT)] {
+    set branch_buffer [odb::dbInst_create $block $branch_master enable_branch_$index]
+    set branch_net [odb::dbNet_create $block enable_branch_${index}_net]
+    [$branch_buffer findITerm A] connect $enable_net
+    [$branch_buffer findITerm Y] connect $branch_net
+    set sum_x 0
+    set sum_y 0
+    foreach point $group {
+      lassign $point iterm x y
+      $iterm disconnect
+      $iterm connect $branch_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $branch_buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $branch_buffer setPlacementStatus PLACED
+    incr index
+  }
+  puts "enable tree: [llength $sinks] loads of $::env(ENABLE_PORT) under $index branch buffers"
+}
+
 # electrical repair
 # The resizer leaves a net that case analysis holds constant alone, so scan_en is set free here:
 # its fanout switches in shift mode and must meet slew there.
