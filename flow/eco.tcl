@@ -2,7 +2,6 @@
 source $::env(FLOW_DIR)/load.tcl
 read_db $::env(IN_DB)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [get_lib_cells $::env(DONT_USE)]
 set top_layer $::env(TOP_LAYER)
@@ -19,6 +18,13 @@ proc annotate {spef} {
 }
 
 annotate $::env(OUT_DIR)/eco_before.spef
+
+# The constraints follow the parasitics, and the parasitics are read again, as in sign-off. The
+# port budgets count from the register nearest the mean clock arrival when the SDC is read.
+read_sdc $::env(SDC_FILE)
+foreach repair_corner $::env(REPAIR_CORNERS) {
+  read_spef -corner $repair_corner $::env(OUT_DIR)/eco_before.spef
+}
 
 # Nets that the repairs add or split have no extracted parasitics, and without an estimate the
 # resizer times them with no wire at all (EST-0027). In a trial on full-top-7's routed database a

@@ -4,15 +4,22 @@ source $::env(FLOW_DIR)/load.tcl
 read_db $::env(IN_DB)
 set routed [info exists ::env(SPEF_FILE)]
 set ::clock_tree_built [info exists ::env(PROPAGATED)]
-read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$routed} {
-  read_spef $::env(SPEF_FILE)
-  set parasitics "extracted parasitics"
-} else {
-  estimate_parasitics -placement
-  set parasitics "placement parasitics"
+
+# Parasitics, constraints, then the parasitics again, as sign-off reads them. The port budgets
+# count from the register nearest the mean clock arrival when the SDC is read, and with the SDC
+# read first the tile's final report gave +0.7 ps where sign-off's output check gave -7.7 ps.
+proc load_parasitics {routed} {
+  if {$routed} {
+    read_spef $::env(SPEF_FILE)
+  } else {
+    estimate_parasitics -placement
+  }
 }
+load_parasitics $routed
+read_sdc $::env(SDC_FILE)
+load_parasitics $routed
+set parasitics [expr {$routed ? "extracted parasitics" : "placement parasitics"}]
 set clocks [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
 
 set report [stage_report timing_[file rootname [file tail $::env(IN_DB)]]_$corner.txt]
