@@ -575,16 +575,16 @@ The die is then two tile rows, a 79 um spine (46.8 um memories and two logic
 bands) and four gaps of about 10 um tall, rounded up to the 2.16 um row grid:
 462.672 x 311.040 um, 1.49:1.
 
-The tile's pins sit on the south edge (M3 and M5) and at the south ends of the
-two side edges (M4). The kernel taps (400 bits, M5) and the blur coefficients
-(90 bits, M3) go to every tile, so they sit on the south edge, where the
-spine's nets reach each tile straight from below. With some of them on the side
-edges, the top's nets to them ran over the tiles from one channel to the next,
-and global route in run full-top-10 missed setup by 109.5 ps on the slow edges
-that they gave at the tile pins. The side edges take 95 bits each of the tile's own windows,
-coverage on the west and orientations on the east, starting 10 um up the edge
-to keep the corners clear. The remaining window, class and pixel bits share M3
-on the south edge, split evenly either side of the clock pin.
+Every tile pin sits on the south edge, which faces the spine: the 400 kernel
+taps on M5 and the other 440 signal pins on M3, split evenly either side of the
+clock pin. The spine's nets then reach each tile straight from below. With the
+kernel taps and blur coefficients partly at the south ends of the side edges,
+the top's nets to them ran over the tiles from one channel to the next, and
+global route in run full-top-10 missed setup by 109.5 ps on the slow edges
+that they gave at the tile pins. With the tile's own windows there instead
+(run full-top-11), global route overflowed 2,053 times, mostly in the tile
+cells beside those pins. The south edge holds them all at 0.1 um spacing, every
+pin at least two tracks from the next.
 
 Power
 ~~~~~

@@ -116,32 +116,21 @@ place_pin -pin_name clk -layer M5 -location [list $middle 0] -pin_size [dict get
 spread_pins [port_bits {scan_in adv}] M3 south [expr {$middle - 1.0}] [expr {$middle - 0.2}]
 spread_pins [port_bits {scan_en scan_out}] M3 south [expr {$middle + 0.2}] [expr {$middle + 1.0}]
 
-# The blur coefficients and the kernel taps go to every tile, so all of their pins sit on the
-# south edge, where the spine's nets reach them straight. With pins on the side edges, the top's
-# nets to them ran across the tiles from one channel to the next (run full-top-10).
+# Every pin sits on the south edge, which faces the spine. With the kernel taps and blur
+# coefficients partly on the side edges, the top's nets to them ran across the tiles from one
+# channel to the next (run full-top-10).
 set taps [port_bits kset_taps]
 set half [expr {[llength $taps] / 2}]
 spread_pins [lrange $taps 0 [expr {$half - 1}]] M5 south $edge_start [expr {$middle - 0.4}]
 spread_pins [lrange $taps $half end] M5 south [expr {$middle + 0.4}] $edge_end
 
-# Each tile's own windows fill the south ends of the side edges, coverage on the west and
-# orientations on the east, and the rest share M3 on the south edge with the blur coefficients
-# and the results, as many bits west of the clock as east of it.
-set side_count 95
-set coverage [port_bits {grad_cov rwin_cov}]
-set orientation [port_bits rwin_orient]
-set west_side [lrange $coverage 0 [expr {$side_count - 1}]]
-set east_side [lrange $orientation end-[expr {$side_count - 1}] end]
-set m3_bits [concat [lrange $coverage $side_count end] [port_bits {cls_out rwin_blur}] \
-  [lrange $orientation 0 end-$side_count] [port_bits pix_out]]
+# Every other bit shares M3 on the south edge, as many west of the clock as east of it: coverage
+# windows, classes and blur coefficients from the west, orientations and pixels from the east. With
+# the tile's own windows at the south ends of the side edges, the top's global route overflowed
+# 2,053 times, mostly in the tile cells beside those pins (run full-top-11).
+set m3_bits [port_bits {grad_cov rwin_cov cls_out rwin_blur rwin_orient pix_out}]
 set half [expr {[llength $m3_bits] / 2}]
 spread_pins [lrange $m3_bits 0 [expr {$half - 1}]] M3 south $edge_start [expr {$middle - 1.2}]
 spread_pins [lrange $m3_bits $half end] M3 south [expr {$middle + 1.2}] $edge_end
-
-# The side pins start 10 um up the edge, clear of the corners where the edge's own pins turn in.
-set side_start [expr {$margin_y + 10.0}]
-set side_end [expr {$side_start + 3 * 0.048 * [llength $west_side]}]
-spread_pins $west_side M4 west $side_start $side_end
-spread_pins $east_side M4 east $side_start $side_end
 
 write_db $::env(OUT_DIR)/2_floorplan.odb
