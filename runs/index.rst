@@ -207,6 +207,47 @@ router's violation count, and for a signed-off run also the sign-off deck's.
      - 0 (router and deck)
      - 2,327.8 um2 of cells
 
+   * - trial-tile-3
+     - 578082e and the first pin plan
+     - ``sre_tile``
+     - ECO, stopped by a segmentation fault in OpenROAD's repair_timing; kernel taps and blur coefficients on the south edge, the tile's own windows at the side edges
+     - -19.0 at global route (-20.4 after its repair)
+     - -244.8 at global route
+     - SS +5.5 at global route
+     - 0
+     - 0 (router)
+     - not run
+   * - full-tile-5
+     - 6ff8be0 (ECO and reports at 5601c20)
+     - ``sre_tile``
+     - sign-off, SIGNOFF PASS (25 checks; the lock check found no locked limits in the separate checkout); the first pin plan with the grouped enable tree
+     - +14.2 (+14.6 at global route; -7.7 before the ECO)
+     - 0
+     - FF +2.4, SS +16.2
+     - 0
+     - 0 (router and deck)
+     - 2,361.6 um2 of cells
+   * - full-tile-6
+     - bc101fe
+     - ``sre_tile``
+     - sign-off, SIGNOFF PASS (25 checks, lock as in full-tile-5), figures recorded; every signal pin on the south edge
+     - +13.1 (+3.6 at global route)
+     - 0
+     - FF +3.1, SS +22.7
+     - 0
+     - 0 (router and deck)
+     - 2,336.0 um2 of cells
+   * - full-top-11
+     - 6ff8be0
+     - ``sre_top``
+     - global route, second repair round, stopped: overflow ten times full-top-8's, at the tiles' side-edge pins
+     - -57.8 at global route before the second round (-54.6 before the first)
+     - -381.4 before the second round
+     - SS +31.4 at global route
+     - 2,053 (1,917 after the first repair)
+     - not run
+     - die 462.672 x 311.040 um
+
 Records:
 
 - tile_full_pass.rst: the tile's clock tree, input hold, outline and pins,
@@ -230,6 +271,10 @@ Records:
 - top_full_pass_8.rst: the keep-out strips beside the macros, the shift
   constraints of the AXI4-Lite ports, the ECO's FF hold session and its
   estimates for new nets (full-top-8).
+- top_full_pass_10.rst: the tile's pins on the spine edge, its enable tree,
+  the ECO's segmentation fault and the order of constraints and parasitics,
+  and the top from synthesis with the new tile (full-tile-5, full-tile-6,
+  full-top-11, full-top-12).
 - top_full_pass_9.rst: the ECO without buffer removal, the strips along pin
   edges only, the tile's views with constraint tables, and the top from
   synthesis with them (full-top-9, full-top-10).

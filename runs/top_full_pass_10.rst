@@ -1,0 +1,98 @@
+Tile pins on the spine edge
+===========================
+
+Run full-top-10 built the top from synthesis with the tile's table views and
+missed setup by 109.5 ps at global route, on the blur coefficients and kernel
+taps whose tile pins sat at the south ends of the side edges. Those nets go to
+every tile, so the placer's trees ran over the tiles from one channel to the
+next, and the edges at the far pins were slow. These runs move the pins and
+build both levels again. Every run used eight threads, except the sign-off
+runs (four).
+
+Pin plans
+---------
+
+We tried two plans. In the first (trial-tile-3, then full-tile-5) all 400
+kernel taps went to the south edge on M5 and the blur coefficients to the
+south edge on M3, and the side edges took 95 bits each of the tile's own
+windows instead. In the second (full-tile-6, commit bc101fe) every signal pin
+is on the south edge: 401 on M5 (the taps and the clock) and 440 on M3, about
+0.1 um apart.
+
+The top from synthesis with the first plan (full-top-11, commit 6ff8be0)
+overflowed 2,053 times in its first global route, against 221 in full-top-8.
+Most of the overflow sat in the tile cells beside the side-edge pins and at
+the tiles' corners, on the window nets (``rwin_orient``, ``rwin_cov``,
+``grad_cov``), in cells with no capacity of their own. Setup at global route
+was -54.6 ps (115 endpoints) before the first repair and -57.8 ps before the
+second (39 endpoints), all of it inside the top (``u_orient_window``). The run
+was stopped in its second repair round, with 1,917 overflows after the first.
+The second plan's top (full-top-12) overflowed 611 times in its first global
+route.
+
+Enable tree
+-----------
+
+The first plan's tile (trial-tile-3) routed with no violation, but missed setup
+by 19.0 ps at global route, on ``adv`` into the clock gates
+(``pix_gate[0].u_gate/u_icg_clone_42/ENA``). The route stage's repair took it
+only to -20.4 ps. The resizer had built the fan-out of ``adv`` to the 138
+clone gates five buffers deep, where full-tile-4 had three::
+
+  600.00  789.13 v input external delay
+   22.62  817.06 v input932/Y (BUFx12f_ASAP7_75t_L)
+   29.36  846.42 v load_slew1813/Y (BUFx24_ASAP7_75t_L)
+   25.91  872.33 v load_slew1812/Y (BUFx16f_ASAP7_75t_L)
+   29.80  902.13 v rebuffer1824/Y (BUFx6f_ASAP7_75t_L)
+   37.64  939.77 v clone1818/Y (BUFx16f_ASAP7_75t_L)
+  -21.95   slack (VIOLATED)
+
+The placement stage now builds that fan-out itself (commit 6ff8be0): the gates
+are grouped by location, 12 at most, with a BUFx12f at the centre of each group
+under the port buffer. Global-route setup went to +14.6 ps with the first plan
+and +3.6 ps with the second.
+
+ECO fixes
+---------
+
+The trial tile's ECO stopped with a segmentation fault in its first resizing
+move::
+
+  2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+  3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+  4# odb::dbInst::swapMaster(odb::dbMaster*)
+  6# rsz::SizeUpMove::doMove(sta::Path const*, float)
+
+It did the same with the ECO script of commit 413d96c, and with a global route
+run ahead of the repairs it failed instead on a net that the repair had
+changed (RSZ-0074). Taking every signal wire off before the repairs, which the
+ECO did anyway before its reroute, avoids it (commit 6ff8be0): the same ECO
+then ran through and routed the tile with no violation.
+
+The full-tile-5 tile then failed sign-off's output check at -7.7 ps
+(``pix_out[0]``, 3 endpoints), where the flow's final report read +0.7 ps and
+the ECO had found nothing to repair. The port budgets count from the register
+nearest the mean clock arrival when the SDC is read, and the flow read the SDC
+before the parasitics. The ECO and the timing reports now read the parasitics,
+then the SDC, then the parasitics again, as sign-off does (commit 5601c20).
+The ECO then saw the -7.7 ps, repaired it with 13 cells and routed with no
+violation.
+
+Results
+-------
+
+==========================  ===============  ===============  ===============
+Tile run                    trial-tile-3     full-tile-5      full-tile-6
+==========================  ===============  ===============  ===============
+Pins                        first plan       first plan       south edge only
+Setup at global route       -19.0 ps         +14.6 ps         +3.6 ps
+Setup at SS, final          not finished     +14.2 ps         +13.1 ps
+Hold at FF, final           not finished     +2.4 ps          +3.1 ps
+Router violations           0                0                0
+Cell area (sign-off)        not run          2,361.6 um2      2,336.0 um2
+Sign-off                    not run          SIGNOFF PASS     SIGNOFF PASS
+==========================  ===============  ===============  ===============
+
+Both sign-off runs ran in a separate checkout of their commit, where the lock
+check found no locked limits to compare with (N/A), so 25 checks passed instead
+of 26. full-tile-6's figures were recorded there (``--record``).
