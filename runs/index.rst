@@ -230,7 +230,7 @@ router's violation count, and for a signed-off run also the sign-off deck's.
    * - full-tile-6
      - bc101fe
      - ``sre_tile``
-     - sign-off, SIGNOFF PASS (25 checks, lock as in full-tile-5), figures recorded; every signal pin on the south edge
+     - sign-off, SIGNOFF PASS (26 checks), figures recorded; every signal pin on the south edge
      - +13.1 (+3.6 at global route)
      - 0
      - FF +3.1, SS +22.7

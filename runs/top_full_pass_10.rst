@@ -93,6 +93,42 @@ Cell area (sign-off)        not run          2,361.6 um2      2,336.0 um2
 Sign-off                    not run          SIGNOFF PASS     SIGNOFF PASS
 ==========================  ===============  ===============  ===============
 
-Both sign-off runs ran in a separate checkout of their commit, where the lock
-check found no locked limits to compare with (N/A), so 25 checks passed instead
-of 26. full-tile-6's figures were recorded there (``--record``).
+Both sign-off runs first ran in a separate checkout of their commit, where the
+lock check found no locked limits to compare with (N/A), so 25 checks passed.
+full-tile-6 then signed off again in the project's checkout with its figures
+recorded (``--record``): SIGNOFF PASS with 26 checks, the lock among them
+(``tile/signoff.txt``).
+
+ECO that keeps wires
+--------------------
+
+An ECO that routes only the nets that its repairs change, keeping every other
+wire, was tried outside the Makefile on full-top-9's final database (four
+threads, FF hold session first as in the flow). Its first main session met
+825,502 violations at a fifth of the router's first iteration, nearly all on
+one net. ``extract_parasitics`` orders every wire again and drops the detailed
+router's patches: a sample of every 25th net held 4,009 patches before the
+extraction and none after it. With each wire copied before the extraction and
+put back afterwards, and with a 5% slew margin (the flow's 20% buffered about
+400 nets whose extracted slew was already legal), the repairs took 40 slew
+buffers, 8 resized cells and 26 hold buffers, and 453 nets were routed again:
+
+=========  ==========
+Iteration  Violations
+=========  ==========
+0          2,835
+1          155
+3, 4       73
+7          8
+10 to 64   4 to 6
+=========  ==========
+
+The six left were shorts and spacing between a new net and a kept broadcast
+net next to a tile's pin edge. Every iteration took 10 to 14 minutes over the
+whole die, even for these few nets. A second pass that also took the wires off
+the kept nets in those violations stood at 130 violations in its second
+iteration when the session ended, so no database of this ECO was written or
+timed. The same work showed why ``repair_timing`` crashed: it selects
+detailed-routing parasitics once every net has a wire and then registers the
+global router's callback with no routes loaded. The flow's ECO keeps its full
+reroute.
