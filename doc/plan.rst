@@ -457,6 +457,16 @@ placement buffers in such channels, joined a spine net to a net that crossed
 through the two tiles. The reroute gets up to 64 iterations, as the route stage
 does.
 
+The main session takes every signal wire off before its repairs, since it
+routes them all again anyway. With every net wired, ``repair_timing`` selects
+detailed-routing parasitics and registers the global router's callback while
+the router holds no routes, and OpenROAD 26Q2 then stopped with a segmentation
+fault in the first resizing move on a tile. The ECO and the timing reports of a
+routed database read the parasitics, then the SDC, then the parasitics again,
+as sign-off does: the port budgets count from the register nearest the mean clock
+arrival when the SDC is read, and with the SDC read first the tile's report
+gave +0.7 ps where sign-off's output check gave -7.7 ps.
+
 The tiles' abstracts obstruct M1 to M6 up to their outline. The detailed router
 put vias on the last track before a tile's side edge, and their enclosures stood
 closer to the abstract than the spacing rule allows (five such violations in run

@@ -99,6 +99,35 @@ full-tile-6 then signed off again in the project's checkout with its figures
 recorded (``--record``): SIGNOFF PASS with 26 checks, the lock among them
 (``tile/signoff.txt``).
 
+Top from synthesis
+------------------
+
+Run full-top-12 built the top from synthesis on full-tile-6's views (commit
+bc101fe), from an empty top folder. Synthesis to the clock tree took 9
+minutes and the route stage 1 hour 55 minutes. Global route and its three
+repair rounds (``top12/global_route.txt``):
+
+========================  ============  ============  ============
+Global route              full-top-10   full-top-11   full-top-12
+========================  ============  ============  ============
+Overflow, first route     227           2,053         611
+Setup before round 2      not kept      -57.8 ps      -32.3 ps
+Setup before round 3      not kept      stopped       -2.1 ps
+Setup after the last      -109.5 ps     stopped       +0.6 ps
+Overflow after the last   152           stopped       643
+========================  ============  ============  ============
+
+What missed before each round was inside the top, from the SRAM read data of
+``u_orient_buffer`` into ``u_orient_window/orient_next``, and the repairs met
+it each time. The tiles' side edges carry no pin, so the route stage made 224
+keep-out strips instead of 480. Detailed routing went from 26,969 violations
+to 71 at its 12th iteration, 5 at the 15th and none at the 21st, in about 37
+minutes, against 12 left after 64 iterations in full-top-8.
+
+The routed and filled database read +4.4 ps of hold and +241.9 ps of setup at
+FF with extracted parasitics, before the ECO's hold session, which took hold to
++8.2 ps with 21 cells. The ECO's main session routes the whole level again.
+
 ECO that keeps wires
 --------------------
 

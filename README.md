@@ -162,8 +162,8 @@ Known weaknesses:
 - The route stage makes keep-out strips only along macro edges with signal
   pins (commit `578082e`). The tiles' side edges now carry no pin, so they get
   no strip, although strips there had kept the router's vias off the tiles'
-  abstracts in full-top-7; full-top-12's detailed routing will show whether
-  that matters.
+  abstracts in full-top-7. full-top-12's route stage ended with no violation
+  all the same.
 - OpenROAD's `repair_timing` selects detailed-routing parasitics once every net
   has a wire, and then stopped with a segmentation fault in its first resizing
   move (in the global router's callback, seen on a tile). The ECO now takes the
