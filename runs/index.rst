@@ -247,6 +247,16 @@ router's violation count, and for a signed-off run also the sign-off deck's.
      - 2,053 (1,917 after the first repair)
      - not run
      - die 462.672 x 311.040 um
+   * - full-top-12
+     - bc101fe
+     - ``sre_top``
+     - sign-off run; slack passes in every mode and corner, electrical open (23 slew pins); both detailed routes end with no violation; built from synthesis on full-tile-6's views
+     - +0.7 (SS; +0.6 at global route, -6.3 before the ECO)
+     - 0
+     - FF +3.1, SS +28.5
+     - 611 (643 after repair)
+     - 0 (router, route stage and ECO)
+     - 7,359.1 um2 of cells at placement, die 462.672 x 311.040 um
 
 Records:
 
@@ -289,4 +299,4 @@ Records:
   failing on a copy of the RTL with that fix taken out.
 
 Excerpts of the reports of the latest runs are in tile/ and top/ (full-top-7),
-in top8/ for full-top-8, and in top9/ for full-top-9.
+in top8/ for full-top-8, in top9/ for full-top-9, and in top12/ for full-top-12.

@@ -126,7 +126,47 @@ minutes, against 12 left after 64 iterations in full-top-8.
 
 The routed and filled database read +4.4 ps of hold and +241.9 ps of setup at
 FF with extracted parasitics, before the ECO's hold session, which took hold to
-+8.2 ps with 21 cells. The ECO's main session routes the whole level again.
++8.2 ps with 21 cells. The main session, SS and FF together with ``axil_clk``
+left out, read -6.3 ps of setup (24 endpoints) and -7.3 ps of hold. It put 469
+buffers on 473 slew nets (20% margin), resized 8 cells and added 3 buffers for
+setup, and routed all 52,919 nets again: no violation left at the 27th
+iteration, in about 40 minutes (``top12/eco_main.txt``). Swaps of 35 cells to
+LVT then took setup from the reroute's misses on 13 endpoints to +0.7 ps.
+
+============================  ==============  ==============
+Final database, one corner    full-top-9      full-top-12
+============================  ==============  ==============
+Setup at SS                   -4.5 ps         +0.7 ps
+Hold at FF                    -2.1 ps         +3.1 ps
+Slew pins over 320 ps at SS   43              23
+Capacitance pins over         1               0
+Flat top-to-tile setup, SS    -6.8 ps         -4.0 ps
+Flat hold, FF                 -2.1 ps         +1.9 ps
+Clock insertion, clk at SS    581.4 ps        552.7 ps
+Tile skew, SS and FF          83.8, 54.1 ps   83.0, 56.9 ps
+============================  ==============  ==============
+
+The first four rows are sign-off's, the rest ``checks/flat_timing.sh``
+(``top12/flat_timing.txt``). The scan flush passes on the final netlist, all 16
+chains, and the SLVT share is 0%.
+
+Sign-off
+--------
+
+``signoff run signoff/sre_top.toml`` (eight jobs) on full-top-12 passes slack
+in every mode and corner, setup and hold, for the first time at the top. It
+failed the slack check only because ``signoff/pending`` still held the row of
+full-top-9's misses ("nothing fails under the pending row sre_top:slack"), and
+the row was removed afterwards. The electrical check stays open on 23 slew
+pins at SS (11 at TT, 5 at FF), worst 430.3 ps at ``u_tile_15/kset_taps[188]``.
+21 of them are kernel-tap pins of the tiles. The ECO repaired slew with a 20%
+margin on placement estimates for its new nets and then routed the whole level
+again, and the reroute made those long broadcast nets longer. Flat timing
+misses top-to-tile setup by 4.0 ps at ``u_tile_13/rwin_orient_q[143]``, where
+the top with the tile's table views meets it.
+
+Not run this session: a second ECO round for the 23 slew pins, and the release
+build from a clean checkout.
 
 ECO that keeps wires
 --------------------

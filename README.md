@@ -21,37 +21,34 @@ open.
 *`sre_tile` after routing, fill and ECO (run full-tile-6): 46.656 x 93.960 um,
 every signal pin on the south edge, which faces the spine, and the M6 supply
 straps.
-The routed top of run full-top-8, whose wires full-top-9 keeps, is in
-`runs/top8/final.png`.*
+The routed top of run full-top-12 is in `runs/top12/final.png`.*
 
 ## Targets and results
 
 Tile figures come from `signoff run signoff/sre_tile.toml` on run full-tile-6,
 commit `bc101fe` (runs/tile/signoff.txt, runs/top_full_pass_10.rst). Top figures
-come from the run before the tile's pins moved, with the tile of run full-tile-4
-(commit `8395419`): `signoff run
-signoff/sre_top.toml` and the project's checks on run full-top-9: the routed
-database of full-top-8 (route stage at commit `12aad57`), the ECO's fallback,
-views and checks at commit `578082e` (runs/top9/, runs/top_full_pass_9.rst). Bench, coverage and mutant
-figures are from the sign-off command on the RTL of the same runs.
+come from `signoff run signoff/sre_top.toml` and the project's checks on run
+full-top-12, built from synthesis at the same commit on that tile's views
+(runs/top12/). Bench, coverage and mutant figures are from the sign-off command
+on the RTL of the same runs.
 
 | Target | Limit | Measured | Status |
 | --- | --- | --- | --- |
-| Setup at SS (0.63 V, 100 C, 5% OCV, 27 ps), 909 ps | WNS >= 0 | tile +13.1 ps; top -4.5 ps (2 endpoints), since the ECO's reroute did not finish (+2.2 ps in full-top-7) | tile met, top open |
-| Hold at SS, TT and FF (8 ps) | >= 0 | tile +3.1 ps worst corner (FF); top -2.1 ps at FF in `func` and `shift` (1 endpoint); the shift miss from the AXI4-Lite ports of full-top-7 is gone | tile met, top open |
+| Setup at SS (0.63 V, 100 C, 5% OCV, 27 ps), 909 ps | WNS >= 0 | tile +13.1 ps; top +0.7 ps | met |
+| Hold at SS, TT and FF (8 ps) | >= 0 | tile +3.1 ps, top +3.1 ps, both at FF, in `func` and `shift` | met |
 | Throughput, tready held high | 16 pixels per cycle | 16.000 (run `test=workload`) | met on RTL |
 | No lost or repeated beat, bit-exact | 10 bench runs | all pass on RTL, the synthesized and the final netlists of both levels | met |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | met |
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30; top 29 of 30 and 19 of 20 | met |
 | Freeze after tready falls | within 4 cycles | third edge, RTL assertion `freeze_rule` | met on RTL |
 | SLVT share | at most 35% per level | 0% (RVT and LVT only), `checks/slvt_share.py` | met |
-| Clock insertion | 600 ps (700 ps on `axil_clk`) | flat timing of the routed hierarchy at SS: 409.8 to 581.3 ps, axil_clk up to 563.9 ps | met |
-| Skew across all tiles | 100 ps | 83.8 ps at SS, 54.1 ps at FF (flat timing) | met |
+| Clock insertion | 600 ps (700 ps on `axil_clk`) | flat timing of the routed hierarchy at SS: 397.6 to 552.7 ps, axil_clk up to 558.0 ps | met |
+| Skew across all tiles | 100 ps | 83.0 ps at SS, 56.9 ps at FF (flat timing) | met |
 | Outline | about 1.5:1, 58% tile utilization | 462.672 x 311.040 um, 1.49:1; tile 57.3% | met |
 | Static IR drop | 1% tile, 2% top | tile 0.40%; top 1.31% on VDD, 1.21% on VSS, at the bumps | met |
 | DRC, LVS | clean | both levels: no rule beyond a stock block's on the deck's windows (the top's 301 of 1,504), LVS pass, sign-off's routing check pass | met |
-| Slew at the top | 320 ps (`set_max_transition`) | 43 pins over at SS, worst 465.2 ps, and one output over its capacitance limit (18 pins in full-top-7) | open |
-| Flat setup across the tile boundary | >= 0 | top-to-tile -6.8 ps (-49.9 ps in full-top-8), tile-to-top +46.5 ps at SS; tile-to-top hold -0.6 ps at FF | open |
+| Slew at the top | 320 ps (`set_max_transition`) | 23 pins over at SS, worst 430.3 ps, 21 of them kernel-tap pins of the tiles (43 in full-top-9); no capacitance miss | open |
+| Flat setup across the tile boundary | >= 0 | top-to-tile -4.0 ps at SS (-6.8 ps in full-top-9), tile-to-top +3.4 ps; hold +1.9 ps at FF | open |
 | Tile cells | about 24,000 planned | 13,323 synthesized, 14,357 placed | below plan |
 | Top cells of its own | about 14,000 planned | 34,815 synthesized | above plan |
 
