@@ -161,7 +161,10 @@ the row was removed afterwards. The electrical check stays open on 23 slew
 pins at SS (11 at TT, 5 at FF), worst 430.3 ps at ``u_tile_15/kset_taps[188]``.
 21 of them are kernel-tap pins of the tiles. The ECO repaired slew with a 20%
 margin on placement estimates for its new nets and then routed the whole level
-again, and the reroute made those long broadcast nets longer. Flat timing
+again, and these nets came back over the limit; they have not yet been traced
+net by net. The full run's verdict was SIGNOFF FAIL on the stale row alone; a
+run of the slack and electrical groups with the row removed passes slack
+(``top12/signoff_slack.txt``), and the full run has not been repeated. Flat timing
 misses top-to-tile setup by 4.0 ps at ``u_tile_13/rwin_orient_q[143]``, where
 the top with the tile's table views meets it.
 
