@@ -12,9 +12,9 @@ The block is built on ASAP7 at 1.1 GHz as sixteen hardened tiles (`sre_tile`,
 one per pixel lane) under a top (`sre_top`) that holds twelve
 `fakeram7_64x256` SRAMs, the AXI4-Lite registers, row sequencing, stall and the
 broadcast to the tiles. The tile is signed off (SIGNOFF PASS). The top is
-routed, filled and streamed to GDS and passes every sign-off check but slack,
-slew and the record; it is not signed off, and the status below lists what is
-open.
+routed, filled and streamed to GDS and meets setup and hold at sign-off, but
+not the slew limit on 23 pins or the record; it is not signed off, and the
+status below lists what is open.
 
 ![Routed tile](runs/tile/final.png)
 
