@@ -161,8 +161,11 @@ the row was removed afterwards. The electrical check stays open on 23 slew
 pins at SS (11 at TT, 5 at FF), worst 430.3 ps at ``u_tile_15/kset_taps[188]``.
 21 of them are kernel-tap pins of the tiles. The ECO repaired slew with a 20%
 margin on placement estimates for its new nets and then routed the whole level
-again, and these nets came back over the limit; they have not yet been traced
-net by net. The full run's verdict was SIGNOFF FAIL on the stale row alone; a
+again, and these nets came back over the limit. The four worst are nets of
+116 to 134 um (half perimeter) that one placement buffer in the spine (BUFx5 or
+BUFx6f, RVT) drives to the kernel-tap pins of two or three tiles, for example
+``place18308`` at x = 162 um to ``u_tile_15`` and ``u_tile_14`` at x = 32 and
+88 um; the others were not traced. The full run's verdict was SIGNOFF FAIL on the stale row alone; a
 run of the slack and electrical groups with the row removed passes slack
 (``top12/signoff_slack.txt``), and the full run has not been repeated. Flat timing
 misses top-to-tile setup by 4.0 ps at ``u_tile_13/rwin_orient_q[143]``, where

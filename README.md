@@ -126,7 +126,8 @@ the constraints after the parasitics, as sign-off does.
 Open, each with its figure in signoff/pending, all from full-top-12: 23 slew
 pins at SS (worst 430.3 ps), 21 of them kernel-tap pins of the tiles, which
 came back over the limit from the ECO's full reroute although its repair had a
-20% margin (not yet traced net by net); in flat timing, top-to-tile
+20% margin; the four worst are nets of 116 to 134 um from one placement buffer
+in the spine to two or three tiles; in flat timing, top-to-tile
 setup (-4.0 ps at SS at `u_tile_13/rwin_orient_q[143]`); and the record. The
 top is not signed off. The full sign-off run gave SIGNOFF FAIL, on the stale
 row alone, and has not been repeated with the current pending list. No release
