@@ -269,7 +269,7 @@ endef
 
 $(TOP)/11_patch.odb: $(TOP)/10_eco.odb flow/eco_patch.tcl flow/eco_procs.tcl flow/eco_write.tcl $(TOP_SDC)
 	$(call patch_attempts,REPAIR_CORNERS="SS FF" ECO_SKIP_CLOCKS=axil_clk PATCH_REPAIR=design PATCH_REPORT=11_patch.txt \
-	  PATCH_SLEW_MARGIN=0 PATCH_CAP_MARGIN=0 IN_DB=$< SPEF_FILE=$(TOP)/10_eco.spef OUT_DB=$(TOP)/11_patch_routed.odb,11_patch)
+	  PATCH_SLEW_MARGIN=0 PATCH_CAP_MARGIN=0 PATCH_PORT_MARGIN=20 IN_DB=$< SPEF_FILE=$(TOP)/10_eco.spef OUT_DB=$(TOP)/11_patch_routed.odb,11_patch)
 	echo "database $(TOP)/11_patch_routed.odb" > $(TOP)/patch_swaps.txt
 	$(top_env) WRITE_NAME=11_patch SWAPS_FILE=$(TOP)/patch_swaps.txt $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/11_patch_write.log flow/eco_write.tcl
 

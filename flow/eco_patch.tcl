@@ -68,7 +68,93 @@ if {$::env(PATCH_REPAIR) eq "design"} {
   # nets to route again (38 slew nets with 5% on full-top-12's database, 17 without).
   repair_design -slew_margin $::env(PATCH_SLEW_MARGIN) -cap_margin $::env(PATCH_CAP_MARGIN)
 
+  # The resizer judges a net by the estimate of its new wires, so it leaves a routed net whose
+  # detours alone break the limit. On full-top-13's database five kernel-tap nets of about 200 um
+  # routed (120 um half perimeter) read 330 to 360 ps at SS on their wires and 160 ps on the
+  # estimate. Each such net gets one buffer halfway between its driver and its failing loads,
+  # and the buffer takes every load that is nearer to it than to the driver.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set split_loads {}
+  foreach line [split $slew_report "\n"] {
+    if {[string first VIOLATED $line] < 0} continue
+    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
+      error "unparsed line in the slew report: $line"
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      puts $handle "slew miss at $pin_name, not a cell pin, left as it is"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm isOutputSignal]} {
+      puts $handle "slew miss at the driver pin $pin_name, left as it is"
+      continue
+    }
+    dict set split_loads [[$iterm getNet] getName] $iterm 1
+  }
+
+  set split_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$::env(PRIMARY_VT)]
+  set split_count 0
+  dict for {net_name loads} $split_loads {
+    set net [$block findNet $net_name]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      puts $handle "net $net_name has no cell driver, left as it is"
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [dict keys $loads] {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [dict size $loads]
+    set buffer_x [expr {($driver_x + $sum_x / $count) / 2}]
+    set buffer_y [expr {($driver_y + $sum_y / $count) / 2}]
+
+    set buffer [odb::dbInst_create $block $split_master patch_split_$split_count]
+    set new_net [odb::dbNet_create $block patch_split_net_$split_count]
+    if {$buffer eq "NULL" || $new_net eq "NULL"} {
+      error "patch_split_$split_count exists already"
+    }
+    $buffer setLocation $buffer_x $buffer_y
+    $buffer setPlacementStatus PLACED
+    set moved_loads 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      lassign [$iterm getAvgXY] found x y
+      set to_buffer [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+      set to_driver [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$to_buffer < $to_driver} {
+        $iterm disconnect
+        $iterm connect $new_net
+        incr moved_loads
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    puts $handle "net $net_name: [$split_master getName] at ([expr {$buffer_x / 1000.0}], [expr {$buffer_y / 1000.0}]) takes $moved_loads of its loads"
+    incr split_count
+  }
+  puts $handle "after repair: $split_count nets split, [slew_misses] slew and load misses on the estimate"
+
   set swapped [swap_vt $handle]
+
+  # Output ports keep a setup margin, because flat timing takes the port budgets from the register
+  # nearest the mean arrival of all registers, the tiles' included. In run full-top-13 that
+  # register was 12.4 ps earlier than the level's own, and m_axis_tdata[164] read -2.5 ps flat
+  # against +9.9 ps at the level.
+  puts $handle "output ports, setup margin $::env(PATCH_PORT_MARGIN) ps:"
+  lappend swapped {*}[swap_vt $handle $::env(PATCH_PORT_MARGIN) [all_outputs]]
 }
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

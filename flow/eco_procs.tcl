@@ -19,15 +19,19 @@ proc block_setup_uncertainty {uncertainty} {
   return $pins
 }
 
-# Each RVT cell on a failing setup path takes its LVT twin, which has the same footprint and pins,
-# so no wire moves. A cell is swapped only while every path through it keeps 15 ps of hold slack,
-# counted with scan shifting free, because the faster cell shortens those paths too. The result
-# lists each swapped cell with its new master.
-proc swap_vt {handle} {
+# Each RVT cell on a setup path under the margin takes its LVT twin, which has the same footprint
+# and pins, so no wire moves. A cell is swapped only while every path through it keeps 15 ps of
+# hold slack, counted with scan shifting free, because the faster cell shortens those paths too.
+# Endpoints, when given, limit the paths. The result lists each swapped cell with its new master.
+proc swap_vt {handle {margin 0} {endpoints {}}} {
   set swapped {}
   set hold_floor 15
+  set path_filter {}
+  if {[llength $endpoints]} {
+    set path_filter [list -to $endpoints]
+  }
   for {set round 1} {$round <= 8} {incr round} {
-    set failing [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    set failing [find_timing_paths -path_delay max {*}$path_filter -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
     if {![llength $failing]} {
       break
     }
