@@ -277,6 +277,26 @@ router's violation count, and for a signed-off run also the sign-off deck's.
      - as full-top-12
      - 0 (patch reroute, third attempt)
      - as full-top-12, 13 cells more
+   * - patch-trial-a
+     - 9f7a841 without the port margin
+     - ``sre_top``
+     - patch of full-top-12's ECO database at six threads, with a buffer on each net that the resizer left over the slew limit; slack and electrical groups, flat timing
+     - +2.3 (SS)
+     - 0
+     - FF +6.3
+     - as full-top-12
+     - 0 (patch reroute, third attempt)
+     - as full-top-12, 18 cells more
+   * - full-top-14
+     - 9f7a841
+     - ``sre_top``
+     - as patch-trial-a, with VT swaps for a 20 ps margin on output ports; no slew pin over, flat worst setup +2.4
+     - +2.4 (SS)
+     - 0
+     - FF +6.3
+     - as full-top-12
+     - 0 (patch reroute, third attempt)
+     - as full-top-12, 18 cells more
 
 Records:
 
@@ -305,6 +325,9 @@ Records:
   bounded wire length that made them worse, and the patch of the routed
   database that took them from 23 to 5 and flat top-to-tile setup to +19.9 ps
   (eco-trial-a, full-top-13).
+- top_full_pass_12.rst: why the resizer left five slew pins, the buffers that
+  the patch now puts on such nets, and VT swaps for a margin on output ports
+  that flat timing needs (patch-trial-a, full-top-14).
 - top_full_pass_10.rst: the tile's pins on the spine edge, its enable tree,
   the ECO's segmentation fault and the order of constraints and parasitics,
   and the top from synthesis with the new tile (full-tile-5, full-tile-6,
@@ -324,4 +347,4 @@ Records:
 
 Excerpts of the reports of the latest runs are in tile/ and top/ (full-top-7),
 in top8/ for full-top-8, in top9/ for full-top-9, in top12/ for full-top-12,
-and in top13/ for full-top-13.
+in top13/ for full-top-13, and in top14/ for full-top-14.

@@ -1,0 +1,85 @@
+Slew buffers and an output-port margin in the patch
+===================================================
+
+Full-top-13 left 5 slew pins over the 320 ps limit at SS and a flat setup miss
+of 2.5 ps on an output port. These runs find why the patch's resizer left the
+slew pins and add two steps to the patch. Both trial runs start from
+full-top-12's ECO database (commit bc101fe), as full-top-13 did, so synthesis,
+placement, the clock tree, the route stage and the ECO are that run's. They ran
+at six threads, where the Makefile pins eight.
+
+Why the resizer left five nets
+------------------------------
+
+Each of the five nets runs from a placement buffer (BUFx5, RVT) in the spine
+to two or three tiles, about 120 um half perimeter and 170 to 220 um routed.
+With the extracted parasitics they break the limit, while the placement
+estimate of the same nets, which the resizer uses for the wires it judges,
+reads less than half that (SS, probe on full-top-13's final database):
+
+==========================  ===========  ==========  ===========  ==========
+Pin                         Net          Routed um   Extracted    Estimate
+==========================  ===========  ==========  ===========  ==========
+``u_tile_0/kset_taps[351]`` ``net18947`` 190         357.8 ps     160.5 ps
+``u_tile_0/kset_taps[343]`` ``net18914`` 212         356.6 ps     164.9 ps
+``u_tile_0/kset_taps[259]`` ``net18575`` 218         346.0 ps     168.7 ps
+``u_tile_8/kset_taps[326]`` ``net17259`` 167         334.1 ps     159.9 ps
+``u_tile_15/kset_taps[133]`` ``net18104`` 179        328.8 ps     160.9 ps
+==========================  ===========  ==========  ===========  ==========
+
+The patch now reads the slew violators that remain after ``repair_design`` and
+gives each such net one BUFx12f halfway between its driver and its failing
+loads. The buffer takes every load that is nearer to it than to the driver,
+and both nets are routed again with the rest of the patch's nets.
+
+Output ports in flat timing
+---------------------------
+
+The SDC sets the port budgets against the register nearest the mean clock
+arrival. At the top that mean covers the top's own registers. In flat timing
+the tiles' 34,720 flops are registers too, and in full-top-13 the chosen
+register (``u_coverage_window/render_low[0][1915]``) was 12.4 ps earlier than
+the top's, so ``m_axis_tdata[164]`` read +9.9 ps at the top and -2.5 ps flat.
+Its path had an RVT scan flop, an INVx1 (176.6 ps) and the port buffer
+(BUFx2, 142.1 ps). The patch now swaps RVT cells to LVT on every output-port
+path with less than 20 ps of setup slack, under the same hold floor as its
+other swaps.
+
+Runs
+----
+
+patch-trial-a has the slew buffers only and full-top-14 has both steps
+(commit 9f7a841). In both, the first two attempts of the patch stopped on
+DRT-1231 at the scan enables of ``u_coverage_window/render_low[0][564]`` and
+``segment[11]``, as in full-top-13, and the third routed 38 nets with no
+violation (``top14/patch.txt``)::
+
+  net net18947: BUFx12f_ASAP7_75t_R at (107.134, 203.715) takes 2 of its loads
+  ...
+  after repair: 5 nets split, 0 slew and load misses on the estimate
+  output ports, setup margin 20 ps:
+  vt round 1: 1 failing endpoints, 3 cells swapped, 0 swapped back, setup wns 0.7
+  18 cells added or resized, 7 swapped to LVT, 38 nets routed again
+  0 violations left, 0 of them against a block's abstract
+
+The hold patch at FF found +6.3 ps and nothing to repair.
+
+============================  ==============  ==============  ==============
+Final database                full-top-13     patch-trial-a   full-top-14
+============================  ==============  ==============  ==============
+Setup at SS                   +0.8 ps         +2.3 ps         +2.4 ps
+Hold at FF                    +6.3 ps         +6.3 ps         +6.3 ps
+Slew pins over 320 ps         5 at SS         none            none
+Capacitance pins over         0               0               0
+Flat top-to-tile setup, SS    +19.9 ps        +19.9 ps        +19.9 ps
+Flat tile-to-top setup, SS    +3.4 ps         +3.4 ps         +3.4 ps
+Flat worst setup, SS          -2.5 ps         -2.5 ps         +2.4 ps
+Flat hold, FF                 +1.9 ps         +1.9 ps         +1.9 ps
+============================  ==============  ==============  ==============
+
+The first four rows are sign-off's slack and electrical groups (``signoff run
+--only slack,electrical``), the rest ``checks/flat_timing.sh``
+(``top14/flat_timing.txt``). With no slew miss left, sign-off failed
+electrical on the pending row alone ("nothing fails under the pending row"),
+so the row was removed. The 20 ps margin is a choice above the 12.4 ps seen;
+the difference between the two references was measured on one run only.
