@@ -503,12 +503,27 @@ the nets of those pins routed as well, up to three times. On full-top-12's
 database the first patch stopped on two scan-enable pins in turn, and routed
 28 nets with no violation at its third attempt.
 
+The resizer judges the wires that it would build from their estimate, so it
+leaves a routed net whose detours alone break the limit. Five kernel-tap nets
+of full-top-13, each from one buffer to two or three tiles, read 330 to 360 ps
+on their routed wires and about 160 ps on the estimate. After
+``repair_design`` the patch therefore reads the pins still over the limit and
+gives each such net a BUFx12f halfway between its driver and its failing
+loads. The new buffer takes every load that is nearer to it than to the
+driver.
+
 The block's timing view is optimistic on some paths into the tile: flat timing
 read one of them 6.4 ps worse than the top did with the view. The first patch
 therefore times every path captured in a tile with a setup uncertainty of 37
 ps, 10 ps over the specification's, while it repairs and swaps threshold
 voltages. The main ECO session does not, so that the flow is the one that
 built run full-top-13.
+
+The port budgets count from the register nearest the mean clock arrival. In
+flat timing the tiles' flops join the mean, and in full-top-13 the chosen
+register was 12.4 ps earlier than the top's own, which took an output port
+path from +9.9 ps at the top to -2.5 ps flat. The first patch therefore swaps
+RVT cells to LVT on every output-port path with less than 20 ps of setup slack.
 
 Scan
 ~~~~
