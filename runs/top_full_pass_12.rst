@@ -83,3 +83,18 @@ The first four rows are sign-off's slack and electrical groups (``signoff run
 electrical on the pending row alone ("nothing fails under the pending row"),
 so the row was removed. The 20 ps margin is a choice above the 12.4 ps seen;
 the difference between the two references was measured on one run only.
+
+Sign-off of full-top-14
+-----------------------
+
+``signoff run signoff/sre_top.toml`` (six jobs) on full-top-14 in the
+project's checkout passes 29 checks, electrical and slack among them, with DRC
+on 301 of the 1,504 windows, LVS, IR drop (1.41%) and mutants (the same four
+survivors). Only the record is open, since the top has no row in
+``runs/signoff.csv`` yet (``top14/signoff.txt``)::
+
+  SIGNOFF OPEN sre_top (not signed off): 29 passed; open: record;
+  not applicable: frozen, antenna, rebuilt, faults
+
+Full-top-14 is not recorded, because its patch ran at six threads and the
+Makefile's build runs at eight.
