@@ -297,6 +297,16 @@ router's violation count, and for a signed-off run also the sign-off deck's.
      - as full-top-12
      - 0 (patch reroute, third attempt)
      - as full-top-12, 18 cells more
+   * - release-1
+     - 883ff43 to the ECO, 44790c2 from the patch
+     - ``sre_tile``, ``sre_top``
+     - ``make signoff`` from a clean checkout; SIGNOFF PASS at both levels, the top recorded; equal to full-tile-6 and full-top-14
+     - tile +13.1, top +2.4 (SS)
+     - 0
+     - tile FF +3.1, top FF +6.3
+     - as full-top-12
+     - 0 (patch reroute, third attempt); sign-off deck clean on 301 of 1,504 windows
+     - as full-top-14
 
 Records:
 
@@ -327,7 +337,7 @@ Records:
   (eco-trial-a, full-top-13).
 - top_full_pass_12.rst: why the resizer left five slew pins, the buffers that
   the patch now puts on such nets, and VT swaps for a margin on output ports
-  that flat timing needs (patch-trial-a, full-top-14).
+  that flat timing needs (patch-trial-a, full-top-14, release-1).
 - top_full_pass_10.rst: the tile's pins on the spine edge, its enable tree,
   the ECO's segmentation fault and the order of constraints and parasitics,
   and the top from synthesis with the new tile (full-tile-5, full-tile-6,
@@ -347,4 +357,5 @@ Records:
 
 Excerpts of the reports of the latest runs are in tile/ and top/ (full-top-7),
 in top8/ for full-top-8, in top9/ for full-top-9, in top12/ for full-top-12,
-in top13/ for full-top-13, and in top14/ for full-top-14.
+in top13/ for full-top-13, in top14/ for full-top-14, and in release1/ for
+release-1.

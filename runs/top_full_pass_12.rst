@@ -98,3 +98,43 @@ survivors). Only the record is open, since the top has no row in
 
 Full-top-14 is not recorded, because its patch ran at six threads and the
 Makefile's build runs at eight.
+
+Release build
+-------------
+
+Run release-1 is ``make signoff`` at eight threads from a clean checkout of
+commit 883ff43, brought to commit 44790c2 when it reached the patch. There the
+build was stopped, the checkout was updated, the built files were stamped anew
+in their order (the new commits change ``flow/eco_procs.tcl`` only by an
+optional argument that the earlier stages do not pass), and ``make top`` and
+``make checks`` went on from the patch. The sign-off runs of both levels then
+ran in the project's checkout on this build, the top's with ``--record``.
+
+Every stage up to the patch repeated the earlier runs exactly: the tile's
+final netlist equals full-tile-6's, its SPEF differs only in the date line,
+and the top's ECO database (``10_eco.spef``) equals full-top-12's. The patch at
+eight threads made the same changes as full-top-14's at six, and the final
+netlist and SPEF equal full-top-14's (``release1/patch.txt``).
+
+The tile signs off (``release1/tile_signoff.txt``)::
+
+  SIGNOFF PASS sre_tile: 27 passed; not applicable: frozen, macros, antenna,
+  rebuilt, levels, goals, faults
+
+The project's checks pass on the release's netlists: the scan flush on the
+tile's chain and all 16 top chains, the four-state reset check, flat timing at
+SS and FF (worst setup +2.4 ps, top-to-tile +19.9 ps, tile-to-top +3.4 ps, hold
++1.9 ps at FF, insertion up to 552.7 ps and 558.0 ps on ``axil_clk``, skew
+83.0 ps), and the SLVT share, 0% at both levels (``release1/``).
+
+The top signs off (``release1/signoff.txt``), with DRC on 301 of the 1,504
+windows, IR drop 1.41%, power 179.82 mW at TT and the same four mutant
+survivors::
+
+  SIGNOFF PASS sre_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+  faults, record
+
+Its figures are now the top's rows in ``runs/signoff.csv``, and the pending row
+of the record is gone. Both levels of one build from the committed files have
+SIGNOFF PASS and the project's checks pass. The layout is in
+``release1/final.png``.
