@@ -202,7 +202,8 @@ def case_edge_example(rng, taps):
 
 def case_framing(rng, taps):
     kernel = random_kernel(rng)
-    configs = [random_config(rng, rows) for rows in (4, 4, 5, 2, 1, 2)]
+    # swath C's ROWS - 1 has bit 14 set, so the whole row countdown takes part
+    configs = [random_config(rng, rows) for rows in (4, 4, 16385, 2, 1, 2)]
 
     def row(tuser=0, length=SEGMENTS, tlast=True):
         beats = [random_beat(rng, tuser if index == 0 else 0) for index in range(length)]
@@ -307,7 +308,7 @@ CASES = (
     ("short_swaths", case_short_swaths, 0, "back-to-back swaths of 1 to 4 rows, edges and full coverage on the end rows"),
     ("single_swath", case_single_swath, 0, "one swath that ends in a flush"),
     ("edge_example", case_edge_example, 0, "row of full coverage, scatter of the two row-end edges only"),
-    ("framing", case_framing, 0xF, "every framing error, TUSER with TLAST, TUSER in a long-row tail"),
+    ("framing", case_framing, 0xF, "every framing error, TUSER with TLAST, TUSER in a long-row tail, ROWS of 16,385"),
     ("classes", case_classes, 0, "every class at the threshold, steep steps, saturation, exact halves"),
 )
 
