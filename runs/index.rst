@@ -307,6 +307,26 @@ router's violation count, and for a signed-off run also the sign-off deck's.
      - as full-top-12
      - 0 (patch reroute, third attempt); sign-off deck clean on 301 of 1,504 windows
      - as full-top-14
+   * - release-2
+     - 713d2d1
+     - ``sre_tile``, ``sre_top``
+     - ``make -j2 signoff`` from a clean checkout with no stop; SIGNOFF PASS at both levels, the top's record passing; databases equal release-1's
+     - tile +13.1, top +2.4 (SS)
+     - 0
+     - tile FF +3.1, top FF +6.3
+     - 611, as full-top-12
+     - 0 (patch reroute, third attempt); sign-off deck clean on 301 of 1,504 windows
+     - as full-top-14
+   * - mutants-13
+     - 2c9f893
+     - ``sre_top``
+     - ``signoff run --only lock,design,bench,mutants`` with the framing case's ROWS of 16,385; 28 of 30 mutants, 19 of 20 in control
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL as release-2
 
 Records:
 
@@ -338,6 +358,9 @@ Records:
 - top_full_pass_12.rst: why the resizer left five slew pins, the buffers that
   the patch now puts on such nets, and VT swaps for a margin on output ports
   that flat timing needs (patch-trial-a, full-top-14, release-1).
+- release_2.rst: one uninterrupted ``make signoff`` of one commit, its stage
+  times, what it repeated of release-1, and the bench change after it
+  (release-2, mutants-13).
 - top_full_pass_10.rst: the tile's pins on the spine edge, its enable tree,
   the ECO's segmentation fault and the order of constraints and parasitics,
   and the top from synthesis with the new tile (full-tile-5, full-tile-6,
@@ -357,5 +380,5 @@ Records:
 
 Excerpts of the reports of the latest runs are in tile/ and top/ (full-top-7),
 in top8/ for full-top-8, in top9/ for full-top-9, in top12/ for full-top-12,
-in top13/ for full-top-13, in top14/ for full-top-14, and in release1/ for
-release-1.
+in top13/ for full-top-13, in top14/ for full-top-14, in release1/ for
+release-1, and in release2/ for release-2.

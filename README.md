@@ -12,24 +12,25 @@ The block is built on ASAP7 at 1.1 GHz as sixteen hardened tiles (`sre_tile`,
 one per pixel lane) under a top (`sre_top`) that holds twelve
 `fakeram7_64x256` SRAMs, the AXI4-Lite registers, row sequencing, stall and the
 broadcast to the tiles. Both levels are signed off: one build from a clean
-checkout (`make signoff`, run release-1) gives SIGNOFF PASS for `sre_tile` and
-`sre_top`, and the project's own checks pass on it.
+checkout of commit `713d2d1` (`make signoff`, run release-2) gives SIGNOFF PASS
+for `sre_tile` and `sre_top`, and the project's own checks pass on it.
 
 ![Routed tile](runs/tile/final.png)
 
 *`sre_tile` after routing, fill and ECO (run full-tile-6): 46.656 x 93.960 um,
 every signal pin on the south edge, which faces the spine, and the M6 supply
 straps.
-The routed top of run release-1 is in `runs/release1/final.png`.*
+The routed top is in `runs/release1/final.png` (release-1, whose final
+database equals release-2's).*
 
 ## Targets and results
 
-All figures come from run release-1 (runs/release1/, runs/top_full_pass_12.rst):
-`make signoff` at eight threads from a clean checkout of commit `883ff43`,
-brought to commit `44790c2` at the top's patch, with `signoff run` on both
-levels and the project's checks on that build. Its tile equals run full-tile-6
-and its top equals run full-top-14. Bench, coverage and mutant figures are
-from the sign-off command on the RTL of the same run.
+All figures come from run release-2 (runs/release2/, runs/release_2.rst):
+`make -j2 signoff` at eight threads from a clean checkout of commit `713d2d1`,
+with no stop, which builds both levels, runs `signoff run` on each and the
+project's checks. Its databases and netlists equal release-1's byte for byte.
+Bench, coverage and mutant figures are from the sign-off command on the RTL
+of the same run, except where a later commit is named.
 
 | Target | Limit | Measured | Status |
 | --- | --- | --- | --- |
@@ -38,7 +39,7 @@ from the sign-off command on the RTL of the same run.
 | Throughput, tready held high | 16 pixels per cycle | 16.000 (run `test=workload`) | met on RTL |
 | No lost or repeated beat, bit-exact | 10 bench runs | all pass on RTL, the synthesized and the final netlists of both levels | met |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | met |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30; top 28 of 30 and 18 of 20 | met |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30; top 28 of 30 and 18 of 20 (19 of 20 from commit `2c9f893`, run mutants-13) | met |
 | Freeze after tready falls | within 4 cycles | third edge, RTL assertion `freeze_rule` | met on RTL |
 | SLVT share | at most 35% per level | 0% (RVT and LVT only), `checks/slvt_share.py` | met |
 | Clock insertion | 600 ps (700 ps on `axil_clk`) | flat timing of the routed hierarchy at SS: 397.6 to 552.7 ps, axil_clk up to 558.0 ps | met |
@@ -96,18 +97,26 @@ command on the tile and then the top.
 RTL freeze is declared at commit `4b1bd4d`: the top's runs call for no further
 RTL change, and the tile's RTL is unchanged since `9e725df`.
 
-Signed off: both levels, in run release-1. `signoff run signoff/sre_tile.toml`
-gives SIGNOFF PASS with 27 checks passed, and `signoff run
-signoff/sre_top.toml --record` gives SIGNOFF PASS with 29 checks passed, among
-them slack and electrical in every mode and corner, routing, DRC on the deck's
-windows, LVS, gate-level runs, equivalence, RTL comparison, mutants, coverage,
-power (179.82 mW at TT), IR drop (1.41%), clock, crossing and constraint checks
-(runs/release1/signoff.txt, runs/release1/tile_signoff.txt). The top's figures
-are recorded in runs/signoff.csv. The project's checks pass on the same build:
+Signed off: both levels, in run release-2, one uninterrupted `make signoff`
+of commit `713d2d1`. `signoff run signoff/sre_tile.toml` gives SIGNOFF PASS
+with 27 checks passed, and `signoff run signoff/sre_top.toml` gives SIGNOFF
+PASS with 30 checks passed, among them slack and electrical in every mode and
+corner, routing, DRC on the deck's windows, LVS, gate-level runs, equivalence,
+RTL comparison, mutants, coverage, power (179.82 mW at TT), IR drop (1.41%),
+clock, crossing and constraint checks, and the record against the top's rows
+in runs/signoff.csv (runs/release2/signoff.txt,
+runs/release2/tile_signoff.txt). The project's checks pass on the same build:
 the scan flush of every chain of both levels, the four-state reset check, flat
 timing of the routed hierarchy at SS and FF (insertion, skew across the tiles,
 top-to-tile and tile-to-top slack and every other path), and the SLVT share
-(0%).
+(0%). Release-1 (runs/top_full_pass_12.rst) gave the same figures but was
+stopped and restamped at the top's patch. `signoff run --release` has not been
+run.
+
+Commit `2c9f893`, after the release, changes only the case generator and
+its framing case, whose swath C now sets ROWS to 16,385. The bench and mutants of `signoff run
+signoff/sre_top.toml --only lock,design,bench,mutants` pass on it (run
+mutants-13), and the top bench then catches 19 of 20 control mutants.
 
 The last misses before the release were slew pins on long nets into the tiles
 and one output-port path in flat timing. The ECO's full reroute had put long
@@ -131,9 +140,9 @@ Known weaknesses:
   `odd_read_address`) and the output FIFO's full flag (`rtl/sre_stream_out.sv`,
   assertion `level_bound`: the level never exceeds 3). A third, the centre row's
   own mask of the west window column stuck at 1, is argued equivalent, since an
-  invalid centre row's strength is forced to zero later; this is not proved. A
-  fourth, bit 14 of the row countdown, needs swaths of more than 16,384 rows:
-  the unit bench (`make unit`) kills it, the top bench that sign-off uses does not.
+  invalid centre row's strength is forced to zero later; this is not proved.
+  A fourth, bit 14 of the row countdown, survived release-2's bench and is
+  caught from commit `2c9f893` by a swath with ROWS of 16,385.
 - The tile's Liberty views give each input's setup and hold as a table over
   its transition from 5 to 320 ps (commit `dc10239`), built from five scalar
   models; the clock pin's own transition is not a table index. Flat timing
@@ -173,7 +182,7 @@ Known weaknesses:
   flow.
 - The patch's detailed route stopped on a pin without an access point
   (DRT-1231) on nets that it had not touched, in its first two attempts on
-  full-top-13, patch-trial-a, full-top-14 and release-1, each time on the scan enables
+  full-top-13, patch-trial-a, full-top-14, release-1 and release-2, each time on the scan enables
   of the same two flops. The Makefile runs it again with those nets routed too, up to
   three times; a patch that still stops is not used, and the ECO's database goes
   on unpatched.
