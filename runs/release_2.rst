@@ -73,15 +73,32 @@ tile-to-top +3.4 ps, FF hold +1.9 ps, insertion up to 552.7 ps and 558.0 ps
 on ``axil_clk``, skew 83.0 ps) and the SLVT share, 0% at both levels
 (``release2/slvt.txt``).
 
-Not run
--------
+Release bars
+------------
 
-- ``signoff run --release``, whose release bars were not applied at either
-  level.
-- The bench change of commit 2c9f893 (the framing case's swath C with ROWS of
-  16,385) came after 713d2d1, so release-2's bench and mutant figures are
-  those of the earlier bench: the top caught 28 of 30 mutants and 18 of 20 in
-  control logic. ``signoff run signoff/sre_top.toml --only
-  lock,design,bench,mutants`` on 2c9f893 (run mutants-13) passes with 28 of 30
-  and 19 of 20, since the new case catches mutant 107 (bit 14 of the row
-  countdown stuck at 0). Its RTL and layout are the same as release-2's.
+After the records of release-2 were committed (0976e90), ``signoff run
+--release`` ran in the project's checkout on the release-2 build, at both
+levels, each with its own ``--out``. The checkout then held commit 0976e90,
+whose RTL, constraints and flow equal 713d2d1's and whose bench has the
+framing case below. Both pass, with nothing open (``release2/signoff_release.txt``
+for the top)::
+
+  SIGNOFF PASS sre_tile: 27 passed; not applicable: frozen, macros, antenna,
+  rebuilt, levels, goals, faults
+  SIGNOFF PASS sre_top: 30 passed; not applicable: frozen, antenna, rebuilt,
+  faults
+
+The tile's lines equal its plain run's. The top's differ from release-2's only
+in the mutant notes, since the new case catches mutant 107. DRC again ran on
+301 of the 1,504 windows.
+
+Bench change after the release
+------------------------------
+
+The bench change of commit 2c9f893 (the framing case's swath C with ROWS of
+16,385) came after 713d2d1, so release-2's bench and mutant figures are those
+of the earlier bench: the top caught 28 of 30 mutants and 18 of 20 in control
+logic. ``signoff run signoff/sre_top.toml --only lock,design,bench,mutants``
+on 2c9f893 (run mutants-13) passes with 28 of 30 and 19 of 20, since the new
+case catches mutant 107 (bit 14 of the row countdown stuck at 0). Its RTL and
+layout are the same as release-2's.

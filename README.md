@@ -110,8 +110,9 @@ the scan flush of every chain of both levels, the four-state reset check, flat
 timing of the routed hierarchy at SS and FF (insertion, skew across the tiles,
 top-to-tile and tile-to-top slack and every other path), and the SLVT share
 (0%). Release-1 (runs/top_full_pass_12.rst) gave the same figures but was
-stopped and restamped at the top's patch. `signoff run --release` has not been
-run.
+stopped and restamped at the top's patch. `signoff run --release` on the
+release-2 build, with the checkout at commit `0976e90`, also gives SIGNOFF PASS
+at both levels (runs/release2/signoff_release.txt).
 
 Commit `2c9f893`, after the release, changes only the case generator and
 its framing case, whose swath C now sets ROWS to 16,385. The bench and mutants of `signoff run
