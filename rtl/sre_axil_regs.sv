@@ -84,6 +84,7 @@ module sre_axil_regs
 
   // write acceptance
   logic write_ready;
+  logic write_response;
   logic write_fire;
   logic [9:0] write_word;
   logic [31:0] write_mask;
@@ -96,13 +97,15 @@ module sre_axil_regs
     end else if (write_ready) begin
       write_ready <= 1'b0;
     end else begin
-      write_ready <= s_axil_awvalid && s_axil_wvalid && !s_axil_bvalid && !kreq && !kdone;
+      write_ready <= s_axil_awvalid && s_axil_wvalid && !write_response && !kreq && !kdone;
     end
   end
 
-  assign s_axil_awready = write_ready;
-  assign s_axil_wready = write_ready;
-  assign write_fire = write_ready && s_axil_awvalid && s_axil_wvalid;
+  // The synchronized reset acts one edge after the ready and valid flops were loaded, so it also
+  // closes every channel at that edge.
+  assign s_axil_awready = write_ready && !axil_rst;
+  assign s_axil_wready = write_ready && !axil_rst;
+  assign write_fire = s_axil_awready && s_axil_awvalid && s_axil_wvalid;
   assign write_word = s_axil_awaddr[11:2];
 
   always_comb begin
@@ -239,7 +242,7 @@ module sre_axil_regs
     end
   end
 
-  // KSEL and KDATA cannot change while kreq is high, because no write is taken until the response
+  // The core takes these when the command starts.
   assign kreq_set = ksel_set;
   assign kreq_class = ksel_class;
   assign kreq_data = {kdata1, kdata0};
@@ -247,15 +250,17 @@ module sre_axil_regs
   // write response
   always_ff @(posedge axil_clk) begin
     if (axil_rst) begin
-      s_axil_bvalid <= 1'b0;
+      write_response <= 1'b0;
     end else if (kreq && kdone) begin
-      s_axil_bvalid <= 1'b1;
+      write_response <= 1'b1;
     end else if (write_fire && !kcmd_write) begin
-      s_axil_bvalid <= 1'b1;
+      write_response <= 1'b1;
     end else if (s_axil_bready) begin
-      s_axil_bvalid <= 1'b0;
+      write_response <= 1'b0;
     end
   end
+
+  assign s_axil_bvalid = write_response && !axil_rst;
 
   always_ff @(posedge axil_clk) begin
     if (axil_rst) begin
@@ -269,6 +274,7 @@ module sre_axil_regs
 
   // read acceptance, one read at a time
   logic read_ready;
+  logic read_response;
   logic read_fire;
   logic [9:0] read_word;
   logic [31:0] read_value;
@@ -279,12 +285,12 @@ module sre_axil_regs
     end else if (read_ready) begin
       read_ready <= 1'b0;
     end else begin
-      read_ready <= s_axil_arvalid && !s_axil_rvalid;
+      read_ready <= s_axil_arvalid && !read_response;
     end
   end
 
-  assign s_axil_arready = read_ready;
-  assign read_fire = read_ready && s_axil_arvalid;
+  assign s_axil_arready = read_ready && !axil_rst;
+  assign read_fire = s_axil_arready && s_axil_arvalid;
   assign read_word = s_axil_araddr[11:2];
 
   // read multiplexer
@@ -327,13 +333,15 @@ module sre_axil_regs
 
   always_ff @(posedge axil_clk) begin
     if (axil_rst) begin
-      s_axil_rvalid <= 1'b0;
+      read_response <= 1'b0;
     end else if (read_fire) begin
-      s_axil_rvalid <= 1'b1;
+      read_response <= 1'b1;
     end else if (s_axil_rready) begin
-      s_axil_rvalid <= 1'b0;
+      read_response <= 1'b0;
     end
   end
+
+  assign s_axil_rvalid = read_response && !axil_rst;
 
   always_ff @(posedge axil_clk) begin
     if (read_fire) begin

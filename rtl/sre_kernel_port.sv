@@ -49,6 +49,11 @@ module sre_kernel_port
   logic request;
   logic start;
 
+  // command as taken at its start
+  logic command_write;
+  logic [1:0] command_slot;
+  logic [PROFILE_BITS-1:0] command_data;
+
   assign request = kreq & !kdone & !kernel_busy;
   assign start = request & !core_rst & engine_idle & !input_busy;
   assign kernel_busy_next = start | kernel_busy;
@@ -57,16 +62,16 @@ module sre_kernel_port
   logic [PROFILE_BITS-1:0] profile_read;
   logic [WORD_BITS-1:0] word_merged;
 
-  assign profile_read = kmem_read_data[PROFILE_BITS*kreq_class[1:0] +: PROFILE_BITS];
+  assign profile_read = kmem_read_data[PROFILE_BITS*command_slot +: PROFILE_BITS];
 
-  // We replace the profile through one fixed slice per class rather than a part-select at kreq_class.
+  // We replace the profile through one fixed slice per class rather than a part-select at command_slot.
   // Yosys turns that part-select write into a shift by a negative amount, and its netlist then selects
-  // below bit 0 of kreq_data, which a simulator takes as out of range and fills with X.
+  // below bit 0 of command_data, which a simulator takes as out of range and fills with X.
   always_comb begin
     word_merged = kmem_read_data[WORD_BITS-1:0];
     for (int slot = 0; slot < 4; slot++) begin
-      if (kreq_class[1:0] == 2'(slot)) begin
-        word_merged[PROFILE_BITS*slot +: PROFILE_BITS] = kreq_data;
+      if (command_slot == 2'(slot)) begin
+        word_merged[PROFILE_BITS*slot +: PROFILE_BITS] = command_data;
       end
     end
   end
@@ -99,7 +104,7 @@ module sre_kernel_port
             step <= READ_DATA;
           end
           READ_DATA: begin
-            if (kreq_write) begin
+            if (command_write) begin
               access <= 1'b1;
               kmem_write <= 1'b1;
               step <= WRITE_EDGE;
@@ -121,10 +126,15 @@ module sre_kernel_port
     end
   end
 
+  // The register domain's reset can clear KSEL and KDATA while a command runs, so a command takes
+  // everything it reads or writes when it starts.
   always_ff @(posedge clk) begin
     if (start) begin
       kmem_hi <= kreq_class[2];
       kmem_address <= kreq_set;
+      command_slot <= kreq_class[1:0];
+      command_write <= kreq_write;
+      command_data <= kreq_data;
     end
   end
 
@@ -137,8 +147,8 @@ module sre_kernel_port
   logic kdata_clk;
   logic merge_clk;
 
-  assign read_done = kernel_busy & (step == READ_DATA) & !kreq_write & !core_rst;
-  assign merge = kernel_busy & (step == READ_DATA) & kreq_write & !core_rst;
+  assign read_done = kernel_busy & (step == READ_DATA) & !command_write & !core_rst;
+  assign merge = kernel_busy & (step == READ_DATA) & command_write & !core_rst;
 
   sre_clock_gate u_kdata_gate (
     .clk         (clk),

@@ -55,14 +55,19 @@ module sre_stream_in
   localparam int STAGED_BITS = 2 + DATA_BITS + SNAP_BITS;
 
   // input register
-  // A slot is written at every edge at which s_axis_tready is high, whether or not a beat comes, so its
+  // A slot is written at every edge at which the ready flop is high, whether or not a beat comes, so its
   // clock gate sees only flops. The slot under the write pointer is always free then.
   logic [1:0] staged;
   logic [1:0] staged_next;
   logic staged_write;
   logic staged_read;
   logic port_accept;
+  logic port_ready;
   logic [STAGED_BITS-1:0] staged_beat [2];
+
+  // The synchronized reset acts one edge after the ready flop was loaded, so it also closes the port
+  // at that edge.
+  assign s_axis_tready = port_ready & !core_rst;
 
   assign port_accept = s_axis_tvalid & s_axis_tready;
 
@@ -71,7 +76,7 @@ module sre_stream_in
 
     sre_clock_gate u_gate (
       .clk         (clk),
-      .enable      (s_axis_tready & (staged_write == 1'(k))),
+      .enable      (port_ready & (staged_write == 1'(k))),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -331,7 +336,7 @@ module sre_stream_in
 
   always_ff @(posedge clk) begin
     take_ready <= take_ready_next;
-    s_axis_tready <= take_ready_next
+    port_ready <= take_ready_next
                      & (in_swath_next | discard_next | cfg_enable)
                      & (cfg_enable ? (staged_next != 2'd2) : (staged_next == 2'd0));
   end
@@ -365,11 +370,17 @@ module sre_stream_in
   assign error_set[2] = accept & beat_last & (beat_user | (in_swath & !discard & (beat_count != 7'd127)));
   assign error_set[3] = long_row;
 
+  // The clear comes one core edge after the AXI4-Lite edge that took the write, so it must spare an
+  // error raised at that edge, which no read accepted there could have shown.
+  logic [3:0] error_raised;
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
+      error_raised <= 4'd0;
       status_error <= 4'd0;
     end else begin
-      status_error <= error_set | (status_error & ~status_clear);
+      error_raised <= error_set;
+      status_error <= error_set | (status_error & ~(status_clear & ~error_raised));
     end
   end
 

@@ -36,11 +36,16 @@ module sre_stream_out
   localparam int BEAT_BITS = LANES * INTENSITY_BITS + 2;
 
   logic [3:0] level;
+  logic port_valid;
   logic push;
   logic pop;
 
+  // The synchronized reset acts one edge after the valid flop was loaded, so it also closes the port
+  // at that edge. That edge clears the level anyway.
+  assign m_axis_tvalid = port_valid & !core_rst;
+
   assign push = push_advance & out_valid;
-  assign pop = m_axis_tvalid & m_axis_tready;
+  assign pop = port_valid & m_axis_tready;
 
   // A beat goes straight to the port register when the ring is empty and the port is free.
   logic [BEAT_BITS-1:0] beat_in;
@@ -52,7 +57,7 @@ module sre_stream_out
 
   assign beat_in = {out_first, out_last, out_data};
   assign ring_holds = (level > 4'd1);
-  assign port_free = !m_axis_tvalid | m_axis_tready;
+  assign port_free = !port_valid | m_axis_tready;
   assign port_load = port_free & (ring_holds | push);
   assign ring_read = port_free & ring_holds;
   assign ring_write = push & !(port_free & !ring_holds);
@@ -125,12 +130,12 @@ module sre_stream_out
   always_ff @(posedge clk) begin
     if (core_rst) begin
       level <= 4'd0;
-      m_axis_tvalid <= 1'b0;
+      port_valid <= 1'b0;
       read_pointer <= 3'd0;
       write_pointer <= 3'd0;
     end else begin
       level <= level_next;
-      m_axis_tvalid <= (level_next != 4'd0);
+      port_valid <= (level_next != 4'd0);
       if (ring_read) begin
         read_pointer <= next_slot(read_pointer);
       end
@@ -144,7 +149,7 @@ module sre_stream_out
     out_ready <= m_axis_tready;
   end
 
-  assign out_empty = !m_axis_tvalid;
+  assign out_empty = !port_valid;
   assign out_below_7 = (level < 4'd7);
   assign out_at_7 = (level == 4'd7);
 
@@ -164,8 +169,8 @@ module sre_stream_out
   // in the ring and out_at_7 never rises. Checked as an induction step that reset also enters.
   level_bound : assert property (
     @(posedge clk)
-    core_rst || ((m_axis_tvalid == (level != 4'd0)) && (level + push_advance + out_ready <= 3))
-    |=> (m_axis_tvalid == (level != 4'd0)) && (level + push_advance + out_ready <= 3)
+    core_rst || ((port_valid == (level != 4'd0)) && (level + push_advance + out_ready <= 3))
+    |=> (port_valid == (level != 4'd0)) && (level + push_advance + out_ready <= 3)
   );
 
 endmodule

@@ -94,8 +94,8 @@ module sre_top
   logic core_busy;
   logic [3:0] status_error;
 
-  // The W1C pulse lasts one axil_clk cycle, two core cycles. Apply it at the first core edge only,
-  // so that an error raised in the second cycle is kept.
+  // The W1C pulse lasts one axil_clk cycle, two core cycles. It is applied at the first core edge only,
+  // so that an error raised at the second is kept.
   logic [3:0] status_clear_once;
   assign status_clear_once = axil_phase ? 4'b0000 : status_clear;
 
