@@ -60,10 +60,11 @@ never waits for ``m_axis_tready`` before it raises ``m_axis_tvalid``.
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. Unused bits read 0, and
-addresses not listed read 0 and ignore writes, with an OKAY response. A byte
-lane whose ``WSTRB`` bit is low is not written, and a command bit (``APPLY``,
-``KCMD``) acts only if its byte lane is written.
+Addresses are byte addresses of 32-bit registers, and address bits 1:0 are
+ignored. Unused bits read 0, and addresses not listed read 0 and ignore writes,
+with an OKAY response. A byte lane whose ``WSTRB`` bit is low is not written,
+and a command bit (``APPLY``, ``KCMD``) acts only if its byte lane is written.
+Otherwise the write is an ordinary one and gets OKAY.
 
 =======  ==========  ======  ============  ====================================================================
 Offset   Register    Bits    Reset         Meaning
@@ -71,7 +72,9 @@ Offset   Register    Bits    Reset         Meaning
 0x000    ``CTRL``    0       0             ``ENABLE``: the engine starts swaths while set
                      1       reads 0       ``APPLY``: writing 1 copies ``ROWS``, ``THRESH`` and ``BLUR0`` to
                                            ``BLUR8`` into the configuration snapshot
-0x004    ``STATUS``  0       (live)        ``BUSY``: the engine is not idle
+0x004    ``STATUS``  0       (live)        ``BUSY``: the engine is not idle. Reads 0 while the core domain is
+                                           in reset, except in a read at the first ``axil_clk`` edge at which
+                                           ``RESET`` reads 1
                      1       (live)        ``RESET``: the core domain is in reset
                      8       0             ``ERR_NO_TUSER``, write 1 to clear
                      9       0             ``ERR_EARLY_TUSER``, write 1 to clear
@@ -110,35 +113,54 @@ access has been carried out, a few core cycles later, or at once with SLVERR.
 Where requests meet
 -------------------
 
-==========================================================  ==========================================================
-Case                                                        Outcome
-==========================================================  ==========================================================
-read and write of one register accepted at the same edge    the read returns the value from before the write
-``APPLY`` and the first beat of a swath                     a swath whose first beat is accepted after the edge at
-                                                            which the ``APPLY`` write is accepted uses the new
-                                                            snapshot; one accepted at or before that edge uses the
-                                                            old one. Once the write response is seen, every later
-                                                            swath uses the new snapshot
-writes after ``APPLY``                                      change the registers only; the snapshot waits for the
-                                                            next ``APPLY``, which replaces it whole
-``APPLY`` during a swath                                    the running swath keeps its shadow set
-write 1 to clear an error bit, and a new error of the       the bit stays set
-same kind in the same cycle
-``KCMD`` while the engine is busy or the core is in reset   SLVERR, the kernel memory and ``KDATA0``, ``KDATA1`` are
-                                                            unchanged
-``KCMD`` and the first beat of a swath at the same edge     the command is carried out, and the beat is accepted and
-                                                            waits in the input register until the access ends
-``KCMD`` after a beat is accepted, until the beat enters    SLVERR, nothing changes
-the input FIFO
-first beat offered while a kernel access runs               ``s_axis_tready`` is low until the access ends
-read of ``KDATA0`` or ``KDATA1`` while a ``KCMD`` read      returns the value before the command
-is in progress
-write of ``KSEL``, ``KDATA0`` or ``KDATA1`` while a         order is free; software must wait for the ``KCMD``
-``KCMD`` is in progress                                     response first
-writes of ``ROWS``, ``THRESH``, ``BLURi`` during a swath    allowed, used only after the next ``APPLY``
-``ENABLE`` cleared during a swath                           the swath runs to its end and is flushed, then the engine
-                                                            stops and ``s_axis_tready`` stays low
-==========================================================  ==========================================================
++------------------------------------------------------------+------------------------------------------------------------+
+| Case                                                       | Outcome                                                    |
++============================================================+============================================================+
+| read and write of one register accepted at the same edge   | the read returns the value from before the write           |
++------------------------------------------------------------+------------------------------------------------------------+
+| ``APPLY`` and the first beat of a swath                    | a swath whose first beat is accepted after the edge at     |
+|                                                            | which the ``APPLY`` write is accepted uses the new         |
+|                                                            | snapshot; one accepted at or before that edge uses the old |
+|                                                            | one. Once the write response is seen, every later swath    |
+|                                                            | uses the new snapshot                                      |
++------------------------------------------------------------+------------------------------------------------------------+
+| writes after ``APPLY``                                     | change the registers only; the snapshot waits for the next |
+|                                                            | ``APPLY``, which replaces it whole                         |
++------------------------------------------------------------+------------------------------------------------------------+
+| ``APPLY`` during a swath                                   | the running swath keeps its shadow set                     |
++------------------------------------------------------------+------------------------------------------------------------+
+| write 1 to clear an error bit, and a new error of the same | the bit stays set                                          |
+| kind raised at the edge that accepts the write             |                                                            |
++------------------------------------------------------------+------------------------------------------------------------+
+| ``KCMD`` while the engine is busy or the core is in reset  | SLVERR, the kernel memory and ``KDATA0``, ``KDATA1`` are   |
+|                                                            | unchanged                                                  |
++------------------------------------------------------------+------------------------------------------------------------+
+| ``KCMD`` accepted at the same edge as a beat, or with a    | SLVERR, nothing changes                                    |
+| beat still in the input register at the next core edge     |                                                            |
++------------------------------------------------------------+------------------------------------------------------------+
+| first beat accepted at the core edge after the ``KCMD``    | the command is carried out, and the beat waits in the      |
+|                                                            | input register until the access ends                       |
++------------------------------------------------------------+------------------------------------------------------------+
+| first beat offered while a kernel access runs              | ``s_axis_tready`` is low until the access ends             |
++------------------------------------------------------------+------------------------------------------------------------+
+| read of ``KDATA0`` or ``KDATA1`` while a ``KCMD`` read is  | returns the value before the command                       |
+| in progress                                                |                                                            |
++------------------------------------------------------------+------------------------------------------------------------+
+| write of ``KSEL``, ``KDATA0`` or ``KDATA1`` while a        | order is free; software must wait for the ``KCMD``         |
+| ``KCMD`` is in progress                                    | response first                                             |
++------------------------------------------------------------+------------------------------------------------------------+
+| writes of ``ROWS``, ``THRESH``, ``BLURi`` during a swath   | allowed, used only after the next ``APPLY``                |
++------------------------------------------------------------+------------------------------------------------------------+
+| first beat accepted at the edge that accepts the write     | it starts its swath, which runs to its end. From the       |
+| clearing ``ENABLE``, or at the next core edge              | second core edge none is taken, except in a running swath  |
+|                                                            | or its discarded tail as in the next row                   |
++------------------------------------------------------------+------------------------------------------------------------+
+| ``ENABLE`` cleared during a swath                          | the swath runs to its end and is flushed, then the engine  |
+|                                                            | stops and ``s_axis_tready`` stays low. The tail of a long  |
+|                                                            | last row is still taken and discarded. A TUSER beat that   |
+|                                                            | ends the running swath early, or one in that tail, still   |
+|                                                            | starts its swath, which runs to its end                    |
++------------------------------------------------------------+------------------------------------------------------------+
 
 Reset behaviour
 ---------------
@@ -156,9 +178,18 @@ after ``axil_rst_n`` rises    registers and the snapshot hold their reset values
 ============================  ======================================================================================
 
 The minimum lengths are 8 rising edges of ``clk`` for ``rst_n`` and 8 rising
-edges of ``axil_clk`` for ``axil_rst_n``. A transfer is accepted at the earliest
-in the cycle after the synchronizers release the domain, two or three edges of
-its clock after the reset rises.
+edges of ``axil_clk`` for ``axil_rst_n``. A transfer can still be taken at the
+first two rising edges of a domain's clock after its reset falls. An input beat
+taken there is then dropped, and an AXI4-Lite transfer is handled as one taken
+before the fall. From the third edge until the domain is released, none is
+taken. A transfer is accepted at the earliest in the cycle after the
+synchronizers release the domain, two or three edges of its clock after the
+reset rises.
+
+A ``KCMD`` in progress when ``rst_n`` falls is answered: OKAY if it was carried
+out, else SLVERR with nothing changed. One in progress when ``axil_rst_n`` falls
+gets no response after the second ``axil_clk`` edge, and only the addressed
+profile (a write) may have changed.
 
 Tile ports
 ----------

@@ -255,9 +255,11 @@ throughput: at full rate it holds one beat, and the second slot takes the beat
 that arrives in the cycle after the framer stops. The framer takes every staged
 beat, whatever ``ENABLE`` does later. While ``ENABLE`` is clear the register
 takes one beat at a time, so that the framer has seen every earlier beat
-before tready is decided and no beat past the end of the running swath is
-accepted. Each swath still uses the snapshot of the edge at which its first beat
-was accepted.
+before tready is decided and no beat is accepted past the end of the running
+swath, or past the discarded tail of its last row if that row is long. A TUSER
+beat accepted meanwhile, whether it ends the swath early or falls in that tail,
+starts a swath of its own, which also runs to its end. Each swath still uses the
+snapshot of the edge at which its first beat was accepted.
 
 Flush and idle
 ~~~~~~~~~~~~~~
@@ -271,9 +273,11 @@ last beat of the old swath is in the output FIFO (three rows of lag plus 2 + D
 columns, with 2 + D below 128), and the engine is idle. The engine is idle
 after a reset as well. ``STATUS.BUSY`` is low only while the engine is idle.
 
-Kernel memory access and the engine meet only while it is idle. A kernel access
-that finds the engine busy or in reset, or a beat in the input register, gets
-SLVERR and changes nothing. While an access runs, ``s_axis_tready`` is low. If a
+Kernel memory access and the engine meet only while it is idle. An access
+starts at the core edge after its ``KCMD`` write is accepted. If at that edge
+the engine is busy, the core domain is in reset or a beat is in the input
+register, even one that will be discarded, the access gets SLVERR and changes
+nothing. While an access runs, ``s_axis_tready`` is low. If a
 first beat is accepted at the edge at which an access starts, the access is
 carried out and the beat waits in the input register until it ends, so the
 kernel port never sees ``s_axis`` itself.
