@@ -68,6 +68,7 @@
       "+test=resets",
       "+test=reset_min +seed=4",
       "+test=registers",
+      "+test=reset_cuts +seed=6",
       "+test=classes +seed=5"
     ],
     "timescale": "1ns/1ps"

@@ -10,7 +10,7 @@ module sre_top_tb;
   localparam int PROFILES = 512;
   localparam int MAX_WRITES = 4096;
   localparam int MAX_READS = 256;
-  localparam int MAX_PRINTED_ERRORS = 12;
+  localparam int MAX_PRINTED_ERRORS = 40;
   localparam longint WATCHDOG_CYCLES = 600000;
   localparam int STALL_LIMIT = 20000;
 
@@ -155,7 +155,6 @@ module sre_top_tb;
 
   // reset windows set by the reset tasks
   bit core_reset_window;
-  bit core_reset_expected;
   bit axil_reset_expected;
 
   // random streams, one per process
@@ -273,8 +272,6 @@ module sre_top_tb;
     index = source_index;
 
     if (taken) begin
-      if (core_reset_expected)
-        fail("s_axis beat accepted while the core domain is in reset");
       if (accepted_beats == 0)
         first_accept_cycle <= cycle;
       last_accept_cycle <= cycle;
@@ -339,8 +336,6 @@ module sre_top_tb;
     got = {2'b00, m_axis_tuser_seen, m_axis_tlast_seen, m_axis_tdata_seen};
 
     if (monitors_on) begin
-      if (core_reset_expected && m_axis_tvalid_seen)
-        fail("m_axis_tvalid high while the core domain is in reset");
       if (output_pending && !core_reset_window) begin
         if (!m_axis_tvalid_seen)
           fail("m_axis_tvalid fell before its beat was taken");
@@ -478,13 +473,6 @@ module sre_top_tb;
       monitor_read_data <= 0;
       monitor_b_pending <= 0;
       monitor_r_pending <= 0;
-      if (axil_reset_expected && axil_phase_seen) begin
-        if ((s_axil_awvalid && s_axil_awready_seen) || (s_axil_wvalid && s_axil_wready_seen) ||
-            (s_axil_arvalid && s_axil_arready_seen))
-          fail("AXI4-Lite transfer accepted while the AXI4-Lite domain is in reset");
-        if (s_axil_bvalid_seen || s_axil_rvalid_seen)
-          fail("AXI4-Lite response valid while the AXI4-Lite domain is in reset");
-      end
     end else if (axil_phase_seen) begin
       int aw_count;
       int w_count;
@@ -524,6 +512,93 @@ module sre_top_tb;
       monitor_bresp <= s_axil_bresp_seen;
       monitor_r_pending <= s_axil_rvalid_seen && !s_axil_rready;
       monitor_r_beat <= {s_axil_rresp_seen, s_axil_rdata_seen};
+    end
+  end
+
+  // Ports closed in reset. A domain's synchronized reset acts from the third
+  // rising edge of its clock after the reset falls, and the domain is released
+  // at the second edge after the reset rises. Each port is reported once a reset.
+  int core_fall_edges;
+  int core_rise_edges;
+  bit [1:0] core_port_reported;
+  int axil_fall_edges;
+  int axil_rise_edges;
+  bit [4:0] axil_port_reported;
+
+  function automatic string reset_edge(string clock, string reset, int fall_edges, int rise_edges);
+    if (rise_edges == 0)
+      return $sformatf("rising edge %0d of %s after %s fell", fall_edges, clock, reset);
+    return $sformatf("rising edge %0d of %s after %s rose (%0d low)", rise_edges, clock, reset, fall_edges);
+  endfunction
+
+  task automatic closed_port(string port, logic level, inout bit reported, input string where);
+    if (level && !reported) begin
+      fail($sformatf("%s high at %s", port, where));
+      reported = 1;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    string where;
+    if (!rst_n) begin
+      if (core_fall_edges == 0 || core_rise_edges > 0) begin
+        core_fall_edges = 0;
+        core_rise_edges = 0;
+        core_port_reported = 0;
+      end
+      core_fall_edges++;
+    end else if (core_fall_edges > 0) begin
+      core_rise_edges++;
+    end
+    if (core_fall_edges >= 3) begin
+      where = reset_edge("clk", "rst_n", core_fall_edges, core_rise_edges);
+      closed_port("s_axis_tready", s_axis_tready_seen, core_port_reported[0], where);
+      closed_port("m_axis_tvalid", m_axis_tvalid_seen, core_port_reported[1], where);
+    end
+    if (core_rise_edges == 2) begin
+      core_fall_edges = 0;
+      core_rise_edges = 0;
+    end
+
+    if (axil_phase_seen) begin
+      if (!axil_rst_n) begin
+        if (axil_fall_edges == 0 || axil_rise_edges > 0) begin
+          axil_fall_edges = 0;
+          axil_rise_edges = 0;
+          axil_port_reported = 0;
+        end
+        axil_fall_edges++;
+      end else if (axil_fall_edges > 0) begin
+        axil_rise_edges++;
+      end
+      if (axil_fall_edges >= 3) begin
+        where = reset_edge("axil_clk", "axil_rst_n", axil_fall_edges, axil_rise_edges);
+        closed_port("AWREADY", s_axil_awready_seen, axil_port_reported[0], where);
+        closed_port("WREADY", s_axil_wready_seen, axil_port_reported[1], where);
+        closed_port("ARREADY", s_axil_arready_seen, axil_port_reported[2], where);
+        closed_port("BVALID", s_axil_bvalid_seen, axil_port_reported[3], where);
+        closed_port("RVALID", s_axil_rvalid_seen, axil_port_reported[4], where);
+      end
+      if (axil_rise_edges == 2) begin
+        axil_fall_edges = 0;
+        axil_rise_edges = 0;
+      end
+    end
+  end
+
+  // core cycle of the latest handshake on each AXI4-Lite request channel
+  longint aw_taken_cycle;
+  longint w_taken_cycle;
+  longint ar_taken_cycle;
+
+  always @(posedge clk) begin
+    if (axil_phase_seen) begin
+      if (s_axil_awvalid && s_axil_awready_seen)
+        aw_taken_cycle <= cycle;
+      if (s_axil_wvalid && s_axil_wready_seen)
+        w_taken_cycle <= cycle;
+      if (s_axil_arvalid && s_axil_arready_seen)
+        ar_taken_cycle <= cycle;
     end
   end
 
@@ -991,22 +1066,17 @@ module sre_top_tb;
 
   // Resets. Each task is called just after a rising edge of clk and asserts
   // its reset a quarter period later, for the given number of rising edges of
-  // its clock. The expected windows start at the fourth edge after assertion
-  // and end at the second edge after release (two-flop synchronizers).
+  // its clock. The output checks pause from assertion to the sixth edge after
+  // release, and the AXI4-Lite checks start afresh at the second edge after
+  // release (two-flop synchronizers).
   task automatic core_reset_pulse(int edges);
     #(quarter_time);
     rst_n = 1'b0;
     core_reset_window = 1;
-    repeat (3) @(posedge clk);
-    @(negedge clk);
-    core_reset_expected = 1;
-    repeat (edges - 3) @(posedge clk);
+    repeat (edges) @(posedge clk);
     #(quarter_time);
     rst_n = 1'b1;
-    repeat (2) @(posedge clk);
-    @(negedge clk);
-    core_reset_expected = 0;
-    repeat (4) @(posedge clk);
+    repeat (6) @(posedge clk);
     @(negedge clk);
     core_reset_window = 0;
   endtask
@@ -1182,6 +1252,120 @@ module sre_top_tb;
     read_status(status);
     if (status != 0)
       fail($sformatf("STATUS %08h after clearing every error", status));
+    test_clear_edge();
+  endtask
+
+  // W1C against a new error of the same kind. The trigger beat is offered with
+  // the input register empty, so the framer raises its error at the edge after
+  // the one that accepts it. A clear accepted at or before that edge keeps the bit.
+  localparam int CLEAR_OFFSETS = 10;
+  localparam string ERROR_NAMES [4] = '{"ERR_NO_TUSER", "ERR_EARLY_TUSER", "ERR_SHORT_ROW", "ERR_LONG_ROW"};
+
+  task automatic clear_trial(int kind, int offset, inout bit [2:0] reached, inout int earliest, inout int latest);
+    int trigger;
+    logic [3:0] raised;
+    logic [3:0] target;
+    logic [3:0] expected;
+    logic [31:0] status;
+    longint raise_edge;
+    longint write_edge;
+    longint read_edge;
+    string when;
+
+    // kind 0: a beat without TUSER outside a swath, 1: TUSER and TLAST on the
+    // second beat of a swath, 2: TUSER and TLAST from idle, 3: no TLAST on the
+    // 128th beat of a row
+    trigger = (kind == 1) ? 1 : (kind == 3) ? 127 : 0;
+    for (int i = 0; i <= trigger; i++)
+      input_beats[i] = {4'b0000, draw(main_random), draw(main_random), draw(main_random), draw(main_random)};
+    input_beats[0][129] = (kind != 0);
+    input_beats[trigger][129] = (kind == 1 || kind == 2);
+    input_beats[trigger][128] = (kind == 1 || kind == 2);
+    raised = (kind == 0) ? 4'b0001 : (kind == 1) ? 4'b0110 : (kind == 2) ? 4'b0100 : 4'b1000;
+    target = 4'(1 << kind);
+
+    source_set(0, trigger);
+    wait_source_idle(1000);
+    wait_cycles(8);
+
+    // clear and read on offer from the second axil_clk edge, trigger beat after offset cycles
+    axil_edge();
+    clear_axil_lists();
+    queue_write(ADDR_STATUS, {20'd0, target, 8'd0}, 4'b0010, 2);
+    queue_read(ADDR_STATUS, 2);
+    fork
+      run_axil(1);
+      begin
+        repeat (offset) @(posedge clk);
+        source_limit_to(trigger + 1);
+      end
+    join
+    wait_source_idle(100);
+    @(negedge clk);
+    raise_edge = last_accept_cycle + 1;
+    write_edge = (aw_taken_cycle > w_taken_cycle) ? aw_taken_cycle : w_taken_cycle;
+    read_edge = ar_taken_cycle;
+    if (write_edge == raise_edge)
+      when = "at the edge that raises it";
+    else
+      when = $sformatf("%0d cycles %s the edge that raises it", (write_edge < raise_edge) ? raise_edge - write_edge :
+                       write_edge - raise_edge, (write_edge < raise_edge) ? "before" : "after");
+    if (write_edge - raise_edge < earliest)
+      earliest = int'(write_edge - raise_edge);
+    if (write_edge - raise_edge > latest)
+      latest = int'(write_edge - raise_edge);
+    case (write_edge - raise_edge)
+      -2: reached[0] = 1;
+      0: reached[1] = 1;
+      2: reached[2] = 1;
+      default: ;
+    endcase
+
+    // the read sees the error once it was raised before its edge, and the clear once that came between
+    expected = 4'b0000;
+    if (raise_edge < read_edge)
+      expected = (raise_edge < write_edge && write_edge < read_edge) ? raised & ~target : raised;
+    if (read_value[0][11:8] != expected)
+      fail($sformatf("STATUS read %0d cycles from the edge that raises %s, with its clear %s: error bits %1h, %s %1h",
+                     read_edge - raise_edge, ERROR_NAMES[kind], when, read_value[0][11:8], "expected", expected));
+    wait_cycles(4);
+    read_status(status);
+    expected = (write_edge > raise_edge) ? raised & ~target : raised;
+    if (status[11:8] != expected)
+      fail($sformatf("clear of %s accepted %s: error bits %1h after it, expected %1h",
+                     ERROR_NAMES[kind], when, status[11:8], expected));
+
+    // A swath left open is ended by rst_n rather than run to its flush, which
+    // would cost four rows of a busy engine in every trial.
+    if (kind == 0) begin
+      write_register(ADDR_STATUS, 32'h0000_0F00);
+    end else begin
+      @(posedge clk);
+      core_reset_pulse(8);
+    end
+    expect_errors(4'b0000, "after a clear trial");
+  endtask
+
+  task automatic test_clear_edge();
+    bit [2:0] reached;
+    int earliest;
+    int latest;
+    @(negedge clk);
+    sink_compare = 0;
+    write_register(ADDR_ROWS, 32'h1);
+    write_register(ADDR_CTRL, CTRL_ENABLE | CTRL_APPLY);
+    for (int kind = 0; kind < 4; kind++) begin
+      reached = 3'b000;
+      earliest = CLEAR_OFFSETS;
+      latest = -CLEAR_OFFSETS;
+      for (int offset = 0; offset < CLEAR_OFFSETS; offset++)
+        clear_trial(kind, offset, reached, earliest, latest);
+      $display("%s: clears accepted from %0d to %0d cycles after the edge that raises it", ERROR_NAMES[kind],
+               earliest, latest);
+      if (reached != 3'b111)
+        fail($sformatf("%s: clears reached only %03b of two cycles after, at and two cycles before the error's edge",
+                       ERROR_NAMES[kind], reached));
+    end
   endtask
 
   // Test: edge_example and classes style runs with one case
@@ -1457,6 +1641,268 @@ module sre_top_tb;
     expect_quiet(100);
   endtask
 
+  // Test: resets that cut transfers
+  // A master that keeps each request on offer until it is taken, for the cases around axil_rst_n
+  logic [11:0] held_write_address;
+  logic [31:0] held_write_data;
+  logic [11:0] held_read_address;
+  int held_aw_edge;
+  int held_w_edge;
+  int held_ar_edge;
+  int held_b_edge;
+  int held_r_edge;
+  logic [1:0] held_bresp;
+  logic [31:0] held_rdata;
+  bit [63:0] held_bvalid;
+  bit [63:0] held_rvalid;
+
+  // Runs from just after an axil_clk edge (edge 0) to a quarter period after
+  // edge `edges`. The write and the read go on offer in the cycle after their
+  // edge (-1 for none), and BREADY and RREADY are high from the cycle after
+  // ready_edge. Everything is withdrawn at the end.
+  task automatic held_run(int edges, int write_edge, int read_edge, int ready_edge);
+    held_aw_edge = -1;
+    held_w_edge = -1;
+    held_ar_edge = -1;
+    held_b_edge = -1;
+    held_r_edge = -1;
+    held_bvalid = '0;
+    held_rvalid = '0;
+    for (int edge_index = 0; edge_index <= edges; edge_index++) begin
+      if (edge_index > 0) begin
+        axil_edge();
+        if (s_axil_awvalid && s_axil_awready_seen)
+          held_aw_edge = edge_index;
+        if (s_axil_wvalid && s_axil_wready_seen)
+          held_w_edge = edge_index;
+        if (s_axil_arvalid && s_axil_arready_seen)
+          held_ar_edge = edge_index;
+        held_bvalid[edge_index] = s_axil_bvalid_seen;
+        held_rvalid[edge_index] = s_axil_rvalid_seen;
+        if (s_axil_bvalid_seen && s_axil_bready && held_b_edge < 0) begin
+          held_b_edge = edge_index;
+          held_bresp = s_axil_bresp_seen;
+        end
+        if (s_axil_rvalid_seen && s_axil_rready && held_r_edge < 0) begin
+          held_r_edge = edge_index;
+          held_rdata = s_axil_rdata_seen;
+        end
+      end
+      #(quarter_time);
+      if (held_aw_edge >= 0 || edge_index == edges)
+        s_axil_awvalid = 1'b0;
+      if (held_w_edge >= 0 || edge_index == edges)
+        s_axil_wvalid = 1'b0;
+      if (held_ar_edge >= 0 || edge_index == edges)
+        s_axil_arvalid = 1'b0;
+      if (edge_index == write_edge && edge_index < edges) begin
+        s_axil_awaddr = held_write_address;
+        s_axil_awvalid = 1'b1;
+        s_axil_wdata = held_write_data;
+        s_axil_wstrb = 4'hF;
+        s_axil_wvalid = 1'b1;
+      end
+      if (edge_index == read_edge && edge_index < edges) begin
+        s_axil_araddr = held_read_address;
+        s_axil_arvalid = 1'b1;
+      end
+      s_axil_bready = ready_edge >= 0 && edge_index >= ready_edge && edge_index < edges;
+      s_axil_rready = s_axil_bready;
+    end
+  endtask
+
+  localparam int CUT_SWATHS = 8;
+
+  // rst_n in the middle of one-row swaths at full rate
+  task automatic core_cut_trial();
+    int cut;
+    bit busy;
+    source_set(0, 128 * CUT_SWATHS);
+    cut = accepted_beats + 450 + pick(0, 200);
+    while (accepted_beats < cut)
+      @(posedge clk);
+    busy = 1;
+    fork
+      core_reset_pulse(8);
+      repeat (2) begin
+        @(posedge clk);
+        busy &= s_axis_tready_seen && m_axis_tvalid_seen;
+      end
+    join
+    if (!busy)
+      fail({"s_axis_tready or m_axis_tvalid low at the first two edges after rst_n fell, ",
+            "so the case does not test them"});
+    source_stop();
+    wait_source_idle(2000);
+    wait_idle();
+    write_register(ADDR_STATUS, 32'h0000_0F00);
+  endtask
+
+  // axil_rst_n with both responses waiting, then with requests on offer across it
+  task automatic axil_cut_trials();
+    logic [31:0] value;
+
+    held_write_address = ADDR_ROWS;
+    held_write_data = 32'h0000_0005;
+    held_read_address = ADDR_THRESH;
+    axil_edge();
+    held_run(6, 0, 0, -1);
+    if (held_aw_edge < 0 || held_w_edge < 0 || held_ar_edge < 0 || !held_bvalid[6] || !held_rvalid[6])
+      give_up("write of ROWS and read of THRESH did not leave both responses waiting");
+    axil_edge();
+    fork
+      axil_reset_pulse(8);
+      held_run(16, -1, -1, 2);
+    join
+    if (!held_bvalid[1] || !held_bvalid[2] || !held_rvalid[1] || !held_rvalid[2])
+      fail("BVALID or RVALID low at the first two axil_clk edges after axil_rst_n fell");
+    if (held_b_edge >= 0)
+      fail($sformatf("write response taken at axil_clk edge %0d after axil_rst_n fell", held_b_edge));
+    if (held_r_edge >= 0)
+      fail($sformatf("read response taken at axil_clk edge %0d after axil_rst_n fell", held_r_edge));
+    expect_register(ADDR_ROWS, 32'h1, "after a write cut by axil_rst_n");
+
+    // Edges count from the fall. An eight-edge reset releases the domain at edge 10.
+    for (int offer = 0; offer < 5; offer++) begin
+      int write_taken;
+      held_write_data = 32'h0000_0100 + offer;
+      axil_edge();
+      fork
+        axil_reset_pulse(8);
+        held_run(24, offer, offer, 0);
+      join
+      write_taken = (held_aw_edge > held_w_edge) ? held_aw_edge : held_w_edge;
+      if (held_aw_edge < 0 || held_w_edge < 0 || held_ar_edge < 0) begin
+        fail($sformatf("write or read offered after axil_clk edge %0d of axil_rst_n never taken", offer));
+      end else begin
+        if (write_taken <= 2 && held_b_edge > 2)
+          fail($sformatf("write taken at axil_clk edge %0d after axil_rst_n fell answered at edge %0d", write_taken,
+                         held_b_edge));
+        if (write_taken > 10 && (held_b_edge <= write_taken || held_bresp != OKAY))
+          fail($sformatf("write taken at axil_clk edge %0d after axil_rst_n fell answered at edge %0d with %0d",
+                         write_taken, held_b_edge, held_bresp));
+        if (held_ar_edge <= 2 && held_r_edge > 2)
+          fail($sformatf("read taken at axil_clk edge %0d after axil_rst_n fell answered at edge %0d", held_ar_edge,
+                         held_r_edge));
+        if (held_ar_edge > 10 && (held_r_edge <= held_ar_edge || held_rdata != 32'hFF))
+          fail($sformatf("read of THRESH taken at axil_clk edge %0d after axil_rst_n fell returned %08h at edge %0d",
+                         held_ar_edge, held_rdata, held_r_edge));
+        read_register(ADDR_ROWS, value);
+        if (value != ((write_taken > 10) ? held_write_data : 32'h1))
+          fail($sformatf("ROWS reads %08h after a write taken at axil_clk edge %0d after axil_rst_n fell", value,
+                         write_taken));
+      end
+    end
+  endtask
+
+  // A KCMD offered as axil_rst_n falls, held until the slave takes it. Only the
+  // addressed profile of the set may change, and only with a write.
+  localparam int CUT_SET = 14;
+
+  task automatic read_profile(int profile, output logic [49:0] data);
+    logic [31:0] low;
+    logic [31:0] high;
+    write_register(ADDR_KSEL, kernel_select(profile));
+    write_register(ADDR_KCMD, 32'h0);
+    read_register(ADDR_KDATA0, low);
+    read_register(ADDR_KDATA1, high);
+    data = {high[19:0], low[29:0]};
+  endtask
+
+  int cut_kept_old;
+  int cut_took_new;
+
+  task automatic kernel_cut_trial(int cut_class, bit write_command, int delay);
+    logic [49:0] fresh;
+    logic [49:0] data;
+    int base;
+    base = 8 * CUT_SET;
+
+    // old profiles, class 4 as given
+    for (int class_index = 0; class_index < 8; class_index++) begin
+      if (class_index == 4)
+        kernel[base + 4] = {2'b00, 20'hE_7216, 30'h233D_2AC3};
+      else
+        kernel[base + class_index] = {2'b00, 50'({draw(main_random), draw(main_random)}) | 50'h1};
+      clear_axil_lists();
+      queue_write(ADDR_KSEL, kernel_select(base + class_index));
+      queue_write(ADDR_KDATA0, {2'b00, kernel[base + class_index][29:0]});
+      queue_write(ADDR_KDATA1, {12'd0, kernel[base + class_index][49:30]});
+      queue_write(ADDR_KCMD, 32'h1);
+      run_axil();
+      if (write_response[3] != OKAY)
+        fail($sformatf("KCMD write of profile %0d answered %0d", base + class_index, write_response[3]));
+    end
+    do
+      fresh = 50'({draw(main_random), draw(main_random)}) | 50'h1;
+    while (fresh == kernel[base + cut_class][49:0]);
+    write_register(ADDR_KSEL, kernel_select(base + cut_class));
+    write_register(ADDR_KDATA0, {2'b00, fresh[29:0]});
+    write_register(ADDR_KDATA1, {12'd0, fresh[49:30]});
+
+    held_write_address = ADDR_KCMD;
+    held_write_data = {31'd0, write_command};
+    axil_edge();
+    fork
+      begin
+        wait_cycles(delay);
+        axil_reset_pulse(8);
+      end
+      held_run(24, 0, -1, 0);
+    join
+    if (delay == 0) begin
+      if (held_aw_edge != 2 || held_w_edge != 2)
+        fail($sformatf("KCMD taken at axil_clk edges %0d and %0d after axil_rst_n fell, not at the second, %s",
+                       held_aw_edge, held_w_edge, "so the case does not test a cut command"));
+      if (held_b_edge >= 0)
+        fail($sformatf("KCMD cut by axil_rst_n answered at axil_clk edge %0d", held_b_edge));
+    end
+    expect_register(ADDR_KDATA0, 32'h0, "after a KCMD cut by axil_rst_n");
+    expect_register(ADDR_KDATA1, 32'h0, "after a KCMD cut by axil_rst_n");
+
+    for (int class_index = 0; class_index < 8; class_index++) begin
+      read_profile(base + class_index, data);
+      if (write_command && class_index == cut_class && data == kernel[base + class_index][49:0])
+        cut_kept_old++;
+      if (data == kernel[base + class_index][49:0])
+        continue;
+      if (write_command && class_index == cut_class && data == fresh) begin
+        kernel[base + class_index] = {2'b00, fresh};
+        cut_took_new++;
+        continue;
+      end
+      fail($sformatf("class %0d of set %0d reads %05h_%08h after a KCMD %s of class %0d cut by axil_rst_n %0d %s%05h_%08h%s",
+                     class_index, CUT_SET, data[49:30], data[29:0], write_command ? "write" : "read", cut_class, delay,
+                     "cycles after it was offered, expected ", kernel[base + class_index][49:30],
+                     kernel[base + class_index][29:0], (write_command && class_index == cut_class) ?
+                     $sformatf(" or %05h_%08h", fresh[49:30], fresh[29:0]) : ""));
+    end
+  endtask
+
+  task automatic test_reset_cuts();
+    // one-row swaths of random coverage
+    for (int i = 0; i < 128 * CUT_SWATHS; i++)
+      input_beats[i] = {2'b00, i % 128 == 0, i % 128 == 127, draw(main_random), draw(main_random), draw(main_random),
+                        draw(main_random)};
+    sink_set(SINK_READY);
+    write_register(ADDR_ROWS, 32'h1);
+    write_register(ADDR_CTRL, CTRL_ENABLE | CTRL_APPLY);
+    for (int trial = 0; trial < 3; trial++)
+      core_cut_trial();
+
+    axil_cut_trials();
+
+    cut_kept_old = 0;
+    cut_took_new = 0;
+    for (int delay = 0; delay < 4; delay++)
+      for (int step = 0; step < 8; step++)
+        kernel_cut_trial((step + 7) % 8, 1, delay);
+    for (int cut_class = 0; cut_class < 8; cut_class++)
+      kernel_cut_trial(cut_class, 0, 0);
+    $display("KCMD writes cut by axil_rst_n: %0d left the old profile, %0d wrote the new one", cut_kept_old,
+             cut_took_new);
+  endtask
+
   // Test: registers
   logic [31:0] register_model [20];
   logic [31:0] register_mask [20];
@@ -1721,8 +2167,16 @@ module sre_top_tb;
     axil_edges = 0;
     monitors_on = 0;
     core_reset_window = 0;
-    core_reset_expected = 0;
     axil_reset_expected = 0;
+    core_fall_edges = 0;
+    core_rise_edges = 0;
+    core_port_reported = 0;
+    axil_fall_edges = 0;
+    axil_rise_edges = 0;
+    axil_port_reported = 0;
+    aw_taken_cycle = 0;
+    w_taken_cycle = 0;
+    ar_taken_cycle = 0;
     source_index = 0;
     source_limit = 0;
     source_bubble_percent = 0;
@@ -1796,6 +2250,7 @@ module sre_top_tb;
       "resets": test_resets();
       "reset_min": test_reset_min();
       "registers": test_registers();
+      "reset_cuts": test_reset_cuts();
       "classes": begin
         sink_wait_percent = 12;
         @(negedge clk);
