@@ -1713,10 +1713,12 @@ module sre_top_tb;
 
   localparam int CUT_SWATHS = 8;
 
-  // rst_n in the middle of one-row swaths at full rate
+  // rst_n in the middle of one-row swaths at full rate, with m_axis_tready held high
   task automatic core_cut_trial();
     int cut;
     bit busy;
+    int first_beats;
+    int beats_out;
     source_set(0, 128 * CUT_SWATHS);
     cut = accepted_beats + 450 + pick(0, 200);
     while (accepted_beats < cut)
@@ -1724,17 +1726,27 @@ module sre_top_tb;
     busy = 1;
     fork
       core_reset_pulse(8);
-      repeat (2) begin
+      begin
+        repeat (2) begin
+          @(posedge clk);
+          busy &= s_axis_tready_seen && m_axis_tvalid_seen;
+        end
         @(posedge clk);
-        busy &= s_axis_tready_seen && m_axis_tvalid_seen;
+        source_stop();
+        first_beats = accepted_first_beats;
+        beats_out = received_beats;
       end
     join
     if (!busy)
       fail({"s_axis_tready or m_axis_tvalid low at the first two edges after rst_n fell, ",
             "so the case does not test them"});
-    source_stop();
     wait_source_idle(2000);
     wait_idle();
+    wait_cycles(32);
+
+    // both FIFOs were dropped, so only a swath started after the release gives output
+    if (accepted_first_beats == first_beats && received_beats != beats_out)
+      fail($sformatf("%0d output beats after rst_n, with no swath started since", received_beats - beats_out));
     write_register(ADDR_STATUS, 32'h0000_0F00);
   endtask
 
