@@ -303,7 +303,7 @@ clean-top:
 	rm -rf $(TOP)
 
 # model, cases and the sign-off command's early groups
-.PHONY: model cases unit bench coverage early check-floorplan ci
+.PHONY: model cases unit bench bench-tile bench-top coverage early check-floorplan ci ci-top ci-rest
 
 model:
 	python3 -m pytest -q tests
@@ -321,9 +321,15 @@ unit:
 	$(BUILD)/unit/stream_control/Vsre_stream_control_tb | tee $(BUILD)/unit/stream_control_run.log | tail -3
 	grep -qx 'BENCH PASS' $(BUILD)/unit/stream_control_run.log
 
-bench:
-	signoff run signoff/sre_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/ci/tile_bench
-	signoff run signoff/sre_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/ci/top_bench
+# Sign-off runs its groups side by side within -j, so coverage goes in the same run as the bench.
+SIGNOFF_JOBS ?= $(THREADS)
+bench: bench-tile bench-top
+
+bench-tile:
+	signoff run signoff/sre_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/tile_bench
+
+bench-top:
+	signoff run signoff/sre_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/top_bench
 
 coverage:
 	signoff run signoff/sre_tile.toml --only mutants,coverage -j $(THREADS) --out $(BUILD)/ci/tile_mutants
@@ -373,4 +379,15 @@ signoff-top: top signoff-tile
 
 signoff: signoff-tile signoff-top checks
 
-ci: model unit four-state bench tile-place check-floorplan early
+# CI in two lanes on CI_CORES cores. The top's bench, mutants and coverage take longest and get
+# the cores that THREADS leaves. The other parts run one at a time beside them at THREADS, the
+# flow first, since its own prerequisites may run side by side once the top's lane has ended.
+CI_CORES ?= 15
+ci:
+	$(MAKE) -j 2 --output-sync=target --no-print-directory ci-top ci-rest
+
+ci-top: SIGNOFF_JOBS = $(shell echo $$(($(CI_CORES) - $(THREADS))))
+ci-top: bench-top
+
+.NOTPARALLEL: ci-rest
+ci-rest: tile-place check-floorplan early bench-tile four-state unit model

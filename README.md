@@ -82,10 +82,12 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model and check tests, the stream control's unit bench, the
-four-state reset check, the testbench and
-mutants through `signoff run --only lock,design,bench,mutants` at both levels,
-the tile flow through placement, the project's floorplan and scan check, and
-`signoff run --early` at both levels.
+four-state reset check, the testbench, mutants and coverage through
+`signoff run --only lock,design,bench,mutants,coverage` at both levels, the
+tile flow through placement, the project's floorplan and scan check, and
+`signoff run --early` at both levels. The top's sign-off run takes longest,
+so it runs on 7 of the machine's 15 cores while the other parts run one after
+another at eight threads.
 
 `make tile` and `make top` build each level to GDS and its views (LEF, Liberty
 for SS, TT and FF, netlist, SPEF), `make checks` runs the project's own checks
