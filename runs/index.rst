@@ -377,6 +377,16 @@ router's violation count, and for a signed-off run also the sign-off deck's.
      - not run
      - 0 (nine nets)
      - as release-2
+   * - ci-1
+     - 1213134
+     - ``sre_tile``, ``sre_top``
+     - ``.ci/run`` from a clean clone: ``make ci`` at eight threads with bench, mutants and coverage at both levels, 14:14 wall; lines and branches 100% at both levels, top 27 of 30 mutants and 19 of 20 in control
+     - tile +22.0 (placement)
+     - 0
+     - tile FF +5.7 (placement)
+     - not routed
+     - not run
+     - 14,357 tile cells placed
 
 Records:
 
@@ -433,6 +443,8 @@ Records:
 
 - review_faults.rst: the covering bench runs of six review findings, each
   failing on a copy of the RTL with that fix taken out.
+- ci_1.rst: coverage in CI, the time of each part, the two lanes of
+  ``make ci`` and a copy of the RTL that fails the coverage bar (ci-1).
 
 Excerpts of the reports of the latest runs are in tile/ and top/ (full-top-7),
 in top8/ for full-top-8, in top9/ for full-top-9, in top12/ for full-top-12,

@@ -38,7 +38,7 @@ of the same run, except where a later commit is named.
 | Hold at SS, TT and FF (8 ps) | >= 0 | tile +3.1 ps, top +6.3 ps, both at FF, in `func` and `shift` | met |
 | Throughput, tready held high | 16 pixels per cycle | 16.000 (run `test=workload`) | met on RTL |
 | No lost or repeated beat, bit-exact | 10 bench runs | all pass on RTL, the synthesized and the final netlists of both levels | met |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | met |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels (run ci-1, commit `1213134`) | met |
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30; top 28 of 30 and 18 of 20 (19 of 20 from commit `2c9f893`, run mutants-13) | met |
 | Freeze after tready falls | within 4 cycles | third edge, RTL assertion `freeze_rule` | met on RTL |
 | SLVT share | at most 35% per level | 0% (RVT and LVT only), `checks/slvt_share.py` | met |
@@ -87,7 +87,9 @@ four-state reset check, the testbench, mutants and coverage through
 tile flow through placement, the project's floorplan and scan check, and
 `signoff run --early` at both levels. The top's sign-off run takes longest,
 so it runs on 7 of the machine's 15 cores while the other parts run one after
-another at eight threads.
+another at eight threads. CI took 14 minutes in run ci-1 (runs/ci_1.rst), a
+clean clone of commit `1213134`, with other work on the machine and a load
+average of 10 to 20.
 
 `make tile` and `make top` build each level to GDS and its views (LEF, Liberty
 for SS, TT and FF, netlist, SPEF), `make checks` runs the project's own checks
