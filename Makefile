@@ -105,8 +105,8 @@ top_env = DESIGN=sre_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TOP_LAYER=M7 CONGEST
 
 OR_FLAGS := -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: top-bumps place tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-timing tile-abstract \
-  top-synth top-floorplan top-scan top-pdn top-place top-timing clean-tile clean-top
+.PHONY: top-bumps place tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-timing tile-abstract tile-sdc \
+  top-synth top-floorplan top-scan top-pdn top-place top-timing top-sdc clean-tile clean-top
 
 place: tile-place top-place
 
@@ -120,7 +120,8 @@ tile-cts: $(TILE)/6_cts.odb
 tile-route: $(TILE)/final.odb $(TILE)/reports/final_SS.txt $(TILE)/reports/final_FF.txt
 tile-gds: $(TILE)/sre_tile.gds
 tile-abstract: $(TILE_VIEWS)
-tile: tile-route tile-gds tile-abstract
+tile-sdc: $(TILE)/sre_tile.func.sdc $(TILE)/sre_tile.shift.sdc
+tile: tile-route tile-gds tile-abstract tile-sdc
 
 $(TILE)/1_synth.v: $(TILE_RTL) flow/synth.tcl flow/abc_speed.script
 	mkdir -p $(TILE)/logs
@@ -176,6 +177,14 @@ $(TILE)/sre_tile_%.lib: $(TILE)/final.odb $(TILE)/sre_tile.spef flow/views.tcl $
 	$(tile_env) CORNER=$* IN_DB=$< SPEF_FILE=$(TILE)/sre_tile.spef \
 	  $(OPENROAD) $(OR_FLAGS) -log $(TILE)/logs/views_$*.log flow/views.tcl
 
+# Hand-off SDC of each mode with port delays as numbers, -min from a session at FF and -max
+# from one at SS
+$(TILE)/sre_tile.%.sdc: $(TILE)/final.odb $(TILE)/sre_tile.spef flow/write_sdc.tcl constraints/sre_tile.%.sdc
+	$(tile_env) SDC_FILE=constraints/sre_tile.$*.sdc CORNER=FF IN_DB=$< SPEF_FILE=$(TILE)/sre_tile.spef \
+	  LATENCY_OUT=$(TILE)/sdc_$*_FF.txt $(OPENROAD) $(OR_FLAGS) -log $(TILE)/logs/sdc_$*_FF.log flow/write_sdc.tcl
+	$(tile_env) SDC_FILE=constraints/sre_tile.$*.sdc CORNER=SS IN_DB=$< SPEF_FILE=$(TILE)/sre_tile.spef \
+	  MIN_LATENCY=$(TILE)/sdc_$*_FF.txt SDC_OUT=$@ $(OPENROAD) $(OR_FLAGS) -log $(TILE)/logs/sdc_$*_SS.log flow/write_sdc.tcl
+
 # top stages
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -185,7 +194,8 @@ top-cts: $(TOP)/6_cts.odb
 top-route: $(TOP)/final.odb $(TOP)/reports/final_SS.txt $(TOP)/reports/final_FF.txt
 top-gds: $(TOP)/sre_top.gds
 top-views: $(TOP)/sre_top.lef $(TOP)/sre_top_SS.lib $(TOP)/sre_top_TT.lib $(TOP)/sre_top_FF.lib
-top: top-route top-gds top-views
+top-sdc: $(TOP)/sre_top.func.sdc $(TOP)/sre_top.shift.sdc
+top: top-route top-gds top-views top-sdc
 top-place: $(TOP)/5_place.odb $(TOP)/reports/timing_SS.txt $(TOP)/reports/timing_FF.txt $(TOP)/reports/place.png \
   $(TOP)/reports/global_route.txt $(TOP)/reports/congestion.png
 
@@ -295,6 +305,12 @@ $(TOP)/sre_top.lef: $(TOP)/sre_top_SS.lib
 $(TOP)/sre_top_%.lib: $(TOP)/final.odb $(TOP)/sre_top.spef flow/views.tcl $(TOP_SDC)
 	$(top_env) CORNER=$* IN_DB=$< SPEF_FILE=$(TOP)/sre_top.spef \
 	  $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/views_$*.log flow/views.tcl
+
+$(TOP)/sre_top.%.sdc: $(TOP)/final.odb $(TOP)/sre_top.spef flow/write_sdc.tcl constraints/sre_top.%.sdc
+	$(top_env) SDC_FILE=constraints/sre_top.$*.sdc CORNER=FF IN_DB=$< SPEF_FILE=$(TOP)/sre_top.spef \
+	  LATENCY_OUT=$(TOP)/sdc_$*_FF.txt $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/sdc_$*_FF.log flow/write_sdc.tcl
+	$(top_env) SDC_FILE=constraints/sre_top.$*.sdc CORNER=SS IN_DB=$< SPEF_FILE=$(TOP)/sre_top.spef \
+	  MIN_LATENCY=$(TOP)/sdc_$*_FF.txt SDC_OUT=$@ $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/sdc_$*_SS.log flow/write_sdc.tcl
 
 clean-tile:
 	rm -rf $(TILE)

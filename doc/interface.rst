@@ -188,3 +188,42 @@ The gradient window leaves out the centre pixel. Its neighbours keep the 3x3
 raster order with the centre removed, so n = 0 to 7 are (dx, dy) = (-1, -1),
 (0, -1), (+1, -1), (-1, 0), (+1, 0), (-1, +1), (0, +1) and (+1, +1), that is
 north-west, north, north-east, west, east, south-west, south and south-east.
+
+Hand-off constraints
+--------------------
+
+Each level is handed off with one SDC for each mode (``sre_top.func.sdc``,
+``sre_top.shift.sdc``, ``sre_tile.func.sdc`` and ``sre_tile.shift.sdc``), which
+``make top`` and ``make tile`` write from the routed database next to the
+netlist, SPEF and Liberty views. A file holds the mode's constraints as they
+apply to the routed level and needs no other file or Tcl variable. It contains
+the clocks, with ``axil_clk`` generated on every clone of the divider's clock
+gate, the uncertainty, the derates with the memories' own, case analysis on
+``scan_en``, the drivers and loads of the ports, the slew limit, the bound on
+the resets with their hold exception, and every port delay.
+
+The committed constraints count each port budget from the register whose clock
+arrives nearest the mean, so the budget moves with the clock tree. In the
+hand-off files every port delay is a number from the clock edge at ``clk``: the
+budget plus that register's clock latency on an input, and the budget minus it
+on an output. A ``-max`` delay takes the late latency at SS and a ``-min`` delay
+the early latency at FF, and the head of each file lists both for every clock.
+For example, with a reference latency of 172 ps late at SS and 84 ps early at
+FF, the tile's 600 ps input budget becomes a ``-max`` delay of 772 ps and its
+0 ps budget a ``-min`` delay of 84 ps. The files therefore reproduce setup at SS
+and hold at FF, and at other corners the port budgets are off by the change in
+latency. The delays on ``axil_clk`` include its source latency
+(``-source_latency_included``), because each clone of its clock gate has a
+source latency of its own.
+
+Two differences remain when the files are read in OpenSTA. On a path to or from
+an ``axil_clk`` port, OpenSTA credits clock reconvergence pessimism against the
+clock's first source pin, where with the committed constraints it credits the
+reference register's own spread. On the top after clock tree synthesis, the
+AXI4-Lite outputs read 48 to 89 ps more slack from the hand-off files and the
+inputs up to 14 ps less, while the worst ``axil_clk`` port, every other port
+and the worst slack of the level agree within 0.01 ps. In the shift mode, case
+analysis of ``scan_en`` = 1 disables the CLK to GCLK arc of the kit's clock
+gate in OpenSTA, so every register behind a clock gate is unclocked, with the
+committed constraints as well as with the hand-off files (3,550 unconstrained
+endpoints in the tile, 34,721 in the top after clock tree synthesis).

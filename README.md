@@ -87,10 +87,13 @@ mutants through `signoff run --only lock,design,bench,mutants` at both levels,
 the tile flow through placement, the project's floorplan and scan check, and
 `signoff run --early` at both levels.
 
-`make tile` and `make top` build each level to GDS and its views (LEF, Liberty
-for SS, TT and FF, netlist, SPEF), `make checks` runs the project's own checks
-of the built levels, and `make signoff` does all of it and runs the sign-off
-command on the tile and then the top.
+`make tile` and `make top` build each level to GDS and its views: LEF, Liberty
+for SS, TT and FF, netlist, SPEF and a stand-alone SDC for each mode
+(`sre_tile.func.sdc`, `sre_tile.shift.sdc`, `sre_top.func.sdc`,
+`sre_top.shift.sdc`, described in "Southport-SRE interface", section
+"Hand-off constraints"). `make checks` runs the project's own checks of the
+built levels, and `make signoff` does all of it and runs the sign-off command
+on the tile and then the top.
 
 ## Status
 
@@ -161,6 +164,13 @@ Known weaknesses:
   its transition from 5 to 320 ps (commit `dc10239`), built from five scalar
   models; the clock pin's own transition is not a table index. Flat timing
   (`checks/flat_timing.sh`) remains the full check across the boundary.
+- The hand-off SDCs state each port delay as a number for setup at SS and hold
+  at FF only. Read in OpenSTA, the AXI4-Lite ports' slack differs from the
+  committed constraints' by the clock reconvergence credit on `axil_clk`
+  (outputs up to 89 ps more, inputs up to 14 ps less, on the top after clock
+  tree synthesis), and in the shift mode every register behind a clock gate is
+  unclocked with either set of constraints ("Southport-SRE interface", section
+  "Hand-off constraints").
 - The tile's clock spread is 59.4 ps at SS in release-2 against the plan's
   30 ps, by design: its input registers take the clock 35 ps early to meet the
   port hold check. With the 23 ps between the tile pins, the skew across the
