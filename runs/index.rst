@@ -387,6 +387,26 @@ router's violation count, and for a signed-off run also the sign-off deck's.
      - not routed
      - not run
      - 14,357 tile cells placed
+   * - release-3
+     - ab4661f (tile), e6ea725 (top)
+     - ``sre_tile``, ``sre_top``
+     - tile: ``make signoff-tile`` from an empty folder, SIGNOFF PASS (27 checks), as release-2; top: ``make top`` stopped in the route stage's detailed route, which held 2 violations at a memory's keep-out strip from its 36th iteration to its 43rd
+     - tile +13.1; top -28.9 (GR)
+     - top -39.0 (GR)
+     - tile FF +3.1; top +12.7 (GR)
+     - 571 (593 after the third repair round)
+     - 2 at the 43rd iteration, stopped
+     - top 35,031 cells synthesized
+   * - ci-2
+     - b3fd138
+     - ``sre_tile``, ``sre_top``
+     - ``.ci/run`` from a clean clone with the port-fault tests: 12:05 wall; lines and branches 100% at both levels, top 28 of 30 mutants and 19 of 20 in control
+     - tile +22.0 (placement)
+     - 0
+     - tile FF +5.7 (placement)
+     - not routed
+     - not run
+     - 14,357 tile cells placed
 
 Records:
 
@@ -445,9 +465,12 @@ Records:
   failing on a copy of the RTL with that fix taken out.
 - ci_1.rst: coverage in CI, the time of each part, the two lanes of
   ``make ci`` and a copy of the RTL that fails the coverage bar (ci-1).
+- port_faults.rst: three faults at the top's ports, their fixes and tests
+  (ci-2), and release-3, stopped in the top's detailed route.
 
 Excerpts of the reports of the latest runs are in tile/ and top/ (full-top-7),
 in top8/ for full-top-8, in top9/ for full-top-9, in top12/ for full-top-12,
 in top13/ for full-top-13, in top14/ for full-top-14, in release1/ for
 release-1, in release2/ for release-2, and in patch_access/ for patch-trial-b
-and patch-trial-c, and in trunk/ for trunk-a, trunk-b and trunk-c.
+and patch-trial-c, in trunk/ for trunk-a, trunk-b and trunk-c, and in
+release3/ for release-3.

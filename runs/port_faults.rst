@@ -1,0 +1,137 @@
+Port faults and release-3
+=========================
+
+Three faults at the top's ports were mended in the RTL of commit e6ea725, and
+the top-level testbench got a test for each. Release-3, the layout of the
+mended RTL, was started from an empty build folder and stopped in the top's
+detailed route, which did not converge at one corner of a memory.
+
+The faults
+----------
+
+=========================  ===============================================  ===============================================
+Fault                      Cause                                            Fix in e6ea725
+=========================  ===============================================  ===============================================
+W1C loses an error raised  ``sre_axil_regs`` registers the clear at the     ``sre_stream_in`` registers the error bits
+at the edge that takes     accepting ``axil_clk`` edge and ``sre_top``      raised at each edge, and the clear spares
+the write                  applies it at the next core edge, which          those raised at the edge before it, which is
+                           cleared a bit raised at the accepting edge       the accepting edge
+Ports take a transfer at   every port flop was loaded from the reset of     each port is its flop masked by the
+the first edge at which    the cycle before, so it was still high at the    synchronized reset (itself a flop), and the
+the synchronized reset     edge where the reset first acts                  AXI4-Lite fire signals use the masked ports
+acts
+A KCMD taken as            ``sre_kernel_port`` took the class slot, the     the command takes set, half, slot, profile
+``axil_rst_n`` falls       profile and the direction live from the          and direction when it starts
+writes zeros into a        register domain, whose reset cleared them
+profile                    before the merged word was written
+=========================  ===============================================  ===============================================
+
+The ports covered by the second fix are ``s_axis_tready`` and ``m_axis_tvalid``
+in the core domain and AWREADY, WREADY, ARREADY, BVALID and RVALID in the
+AXI4-Lite domain. Inside the stream FIFOs the flops still drive the counts and
+pointers, which the same reset edge clears.
+
+Tests
+-----
+
+The bench's new checks (commits 11dee55 and 20f80a5) were run on the RTL of
+commit ab4661f, before the fixes, and on e6ea725, with ``signoff run
+signoff/sre_top.toml --only lock,design,bench``. On ab4661f four runs fail, on
+e6ea725 all eleven pass.
+
+- ``test=framing`` puts a STATUS clear of each error kind from four cycles
+  before to five after the edge that raises the error. Before the fix each kind
+  failed at the accepting edge, for example::
+
+    clear of ERR_NO_TUSER accepted at the edge that raises it: error bits 0 after it, expected 1
+
+- A monitor counts the clock edges after each fall of ``rst_n`` and
+  ``axil_rst_n`` in every run and fails on any handshake from the third edge
+  after the fall to the second after the rise. Before the fix it failed
+  ``test=resets``, ``test=reset_min`` and ``test=reset_cuts``::
+
+    s_axis_tready high at rising edge 3 of clk after rst_n fell
+    BVALID high at rising edge 3 of axil_clk after axil_rst_n fell
+    write response taken at axil_clk edge 3 after axil_rst_n fell
+
+- ``test=reset_cuts`` (new) cuts a KCMD write to each class of set 14 with
+  ``axil_rst_n``, 0 to 3 cycles after it is offered, and reads all eight
+  classes back. Before the fix 16 trials zeroed class 0 or class 4::
+
+    class 4 of set 14 reads 00000_00000000 after a KCMD write of class 7 cut by axil_rst_n 0 cycles after it was offered, expected e7216_233d2ac3
+
+  It also checks that no output beat follows ``rst_n`` until a new swath
+  starts, which catches the mutant that removes the reset of the
+  ``m_axis_tvalid`` flop.
+
+Cut KCMD reads, and cut writes 2 and 3 cycles after the offer, passed before
+the fix too. Every reset in the bench changes a quarter period after a clock
+edge, so a reset that changes on an edge is not simulated.
+
+CI on commit b3fd138 (run ci-2, ``.ci/run`` on a clean clone with an empty
+HOME) passed in 12:05: lines and branches 100% at both levels, the tile
+catching 30 of 30 mutants and the top 28 of 30 and 19 of 20 in control logic,
+with the same three survivors as release-2 (the centre-row mask of the west
+window column, the odd bank's address select, ``out_at_7``).
+
+Release-3
+---------
+
+The tile was built and signed off with ``make signoff-tile THREADS=8`` from an
+empty build folder on commit ab4661f, whose tile inputs equal those of every
+later commit here. It repeats release-2's figures::
+
+  SIGNOFF PASS sre_tile: 27 passed; not applicable: frozen, macros, antenna,
+  rebuilt, levels, goals, faults
+  setup_slack_ns=0.013075 hold_slack_ns=0.003129 synth_cells=13323
+
+The top was started with ``make top THREADS=8`` on commit e6ea725. Synthesis
+gives 35,031 cells (34,787 in release-2). Placement and the tree took 9
+minutes. The route stage's global route left 571 overflows after its first
+pass and 593 after the third repair round (643 in full-top-12), and its timing
+at SS with global-route parasitics was::
+
+  setup wns -28.9 tns -39.0
+  hold wns 12.7 tns 0.0
+
+The worst path runs from ``u_orient_buffer/u_str_even_e/u_ram`` through an
+OR2x2 and a BUFx3 of 160 ps each on long wires to ``u_orient_window``. Release-2
+met setup at this point (full-top-12: +0.6 ps), and the ECO repairs such paths
+on the routed database.
+
+The port fixes put the reset synchronizer's output flop at the start of a
+path to seven ports. At the same point, read with ``report_checks`` on
+``7_groute.odb`` outside the flow, it is the worst startpoint to each of them::
+
+  s_axis_tready    +57.0 ps   core_rst_n$_DFF_P_
+  m_axis_tvalid    +76.8 ps   core_rst_n$_DFF_P_
+  s_axil_awready  +292.7 ps   axil_rst_n_sync$_DFF_P_
+  s_axil_rvalid   +349.0 ps   axil_rst_n_sync$_DFF_P_
+
+The flop's clock arrives at 486.2 ps, 22 ps before the reference register of
+the port budgets.
+
+Detailed routing went from 26,691 violations to 41 at the 12th iteration and 2
+at the 36th. Both were the wire and V2 via of net ``_15672_`` inside the
+keep-out strip east of ``u_kernel_memory/u_ker_lo/u_ram``, at its south-east
+corner::
+
+  violation type: Short
+    srcs: obstruction: ... net:_15672_
+    bbox = (264.8880, 130.9920) - (264.9060, 131.0090) on Layer M3
+  violation type: Cut Short
+    srcs: obstruction: ... net:_15672_
+    bbox = (264.8880, 130.9920) - (264.9060, 131.0040) on Layer V2
+
+The net runs from an AO21 in the logic band under the memory (x = 260.9 um,
+y = 128.3 um) to two cells in the channel east of it (x = 269.4 um,
+y = 135.5 um), so it turns the memory's corner, where the strip (0.15 um
+outside the pin edge, on M3, M5, M7 and V2 to V6) starts and the memory's
+read-data pins crowd the tracks. The 43rd iteration, a stubborn-tiles one,
+ran one thread for 25 minutes at 90% with the same two violations, and the run
+was stopped, so the route stage's databases after global routing
+(``7_groute.odb``) are the last it wrote. Runs repeat exactly at eight threads,
+so a build of the same commit will meet the same corner.
+
+Not run on release-3: the ECO, the patch, the views, the top's sign-off and
+the project's checks.

@@ -11,9 +11,13 @@ edge pixels scatter along their edge normals, rounded and saturated once.
 The block is built on ASAP7 at 1.1 GHz as sixteen hardened tiles (`sre_tile`,
 one per pixel lane) under a top (`sre_top`) that holds twelve
 `fakeram7_64x256` SRAMs, the AXI4-Lite registers, row sequencing, stall and the
-broadcast to the tiles. Both levels are signed off: one build from a clean
-checkout of commit `713d2d1` (`make signoff`, run release-2) gives SIGNOFF PASS
-for `sre_tile` and `sre_top`, and the project's own checks pass on it.
+broadcast to the tiles. The current design is not signed off. Release-2, one
+build from a clean checkout of commit `713d2d1` (`make signoff`), gave SIGNOFF
+PASS for `sre_tile` and `sre_top`, and the project's own checks passed on it.
+Commit `e6ea725` then mended three faults at the top's ports in the RTL, and
+the layout of the mended top (release-3) has not reached sign-off: its
+detailed route did not converge at one memory corner and was stopped
+(runs/port_faults.rst).
 
 ![Routed tile](runs/tile/final.png)
 
@@ -25,21 +29,23 @@ database equals release-2's).*
 
 ## Targets and results
 
-All figures come from run release-2 (runs/release2/, runs/release_2.rst):
+The layout figures come from run release-2 (runs/release2/, runs/release_2.rst):
 `make -j2 signoff` at eight threads from a clean checkout of commit `713d2d1`,
 with no stop, which builds both levels, runs `signoff run` on each and the
 project's checks. Its databases and netlists equal release-1's byte for byte.
-Bench, coverage and mutant figures are from the sign-off command on the RTL
-of the same run, except where a later commit is named.
+The top's RTL has changed since (commit `e6ea725`), so its layout figures
+belong to the RTL before the port fixes. The tile is unchanged: release-3's
+tile gives the same figures. Bench, coverage and mutant figures are from the
+sign-off command on the RTL of commit `b3fd138` (CI run ci-2).
 
 | Target | Limit | Measured | Status |
 | --- | --- | --- | --- |
 | Setup at SS (0.63 V, 100 C, 5% OCV, 27 ps), 909 ps | WNS >= 0 | tile +13.1 ps; top +2.4 ps | met |
 | Hold at SS, TT and FF (8 ps) | >= 0 | tile +3.1 ps, top +6.3 ps, both at FF, in `func` and `shift` | met |
 | Throughput, tready held high | 16 pixels per cycle | 16.000 (run `test=workload`) | met on RTL |
-| No lost or repeated beat, bit-exact | 10 bench runs | all pass on RTL, the synthesized and the final netlists of both levels | met |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels (run ci-1, commit `1213134`) | met |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30; top 28 of 30 and 18 of 20 (19 of 20 from commit `2c9f893`, run mutants-13) | met |
+| No lost or repeated beat, bit-exact | 11 bench runs | all pass on RTL (ci-2); release-2's netlists passed the 10 runs of its bench | met on RTL |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels (run ci-2) | met |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30; top 28 of 30 and 19 of 20 (run ci-2) | met |
 | Freeze after tready falls | within 4 cycles | third edge, RTL assertion `freeze_rule` | met on RTL |
 | SLVT share | at most 35% per level | 0% (RVT and LVT only), `checks/slvt_share.py` | met |
 | Clock insertion | 600 ps (700 ps on `axil_clk`) | flat timing of the routed hierarchy at SS: 397.6 to 552.7 ps, axil_clk up to 558.0 ps | met |
@@ -51,7 +57,7 @@ of the same run, except where a later commit is named.
 | Flat setup across the tile boundary | >= 0 | top-to-tile +19.9 ps at SS (-4.0 ps in full-top-12), tile-to-top +3.4 ps; hold +1.9 ps at FF | met |
 | Flat setup, worst path of any kind | >= 0 | +2.4 ps at SS (-2.5 ps in full-top-13, on the output port `m_axis_tdata[164]`) | met |
 | Tile cells | about 24,000 planned | 13,323 synthesized, 14,357 placed | below plan |
-| Top cells of its own | about 14,000 planned | 34,787 synthesized | above plan |
+| Top cells of its own | about 14,000 planned | 35,031 synthesized (release-3; 34,787 in release-2) | above plan |
 
 ## Layout of the repository
 
@@ -87,9 +93,9 @@ four-state reset check, the testbench, mutants and coverage through
 tile flow through placement, the project's floorplan and scan check, and
 `signoff run --early` at both levels. The top's sign-off run takes longest,
 so it runs on 7 of the machine's 15 cores while the other parts run one after
-another at eight threads. CI took 14 minutes in run ci-1 (runs/ci_1.rst), a
-clean clone of commit `1213134`, with other work on the machine and a load
-average of 10 to 20.
+another at eight threads. CI took 12 minutes in run ci-2, a clean clone of
+commit `b3fd138` (runs/port_faults.rst), and 14 minutes in run ci-1
+(runs/ci_1.rst), each with other work on the machine.
 
 `make tile` and `make top` build each level to GDS and its views: LEF, Liberty
 for SS, TT and FF, netlist, SPEF and a stand-alone SDC for each mode
@@ -101,12 +107,29 @@ on the tile and then the top.
 
 ## Status
 
-RTL freeze is declared at commit `4b1bd4d`: the top's runs call for no further
-RTL change, and the tile's RTL is unchanged since `9e725df`.
+RTL freeze was declared at commit `4b1bd4d`. The top's RTL has changed once
+since, at commit `e6ea725`, which mends three faults at its ports: a W1C clear
+lost an error raised at the edge that took the write, every port still took a
+transfer at the first edge at which its domain's synchronized reset acts, and a
+kernel command cut by `axil_rst_n` wrote zeros into another profile. The bench
+has a test for each, which fails on the RTL before the fix
+(runs/port_faults.rst). The tile's RTL is unchanged since `9e725df`.
 
-Signed off: both levels, in run release-2, one uninterrupted `make signoff`
-of commit `713d2d1`. `signoff run signoff/sre_tile.toml` gives SIGNOFF PASS
-with 27 checks passed, and `signoff run signoff/sre_top.toml` gives SIGNOFF
+Not signed off: the top of the current RTL. Release-3 built the tile from an
+empty folder at eight threads and signed it off again (SIGNOFF PASS, 27 checks,
+the same figures as release-2), and ran the top from commit `e6ea725` as far as
+the route stage. Its global route left setup at -28.9 ps at SS, which the ECO
+would have repaired, but its detailed route held two violations of one net
+against the keep-out strip at the south-east corner of the memory
+`u_kernel_memory/u_ker_lo/u_ram` from its 36th iteration, and a stubborn-tiles
+iteration ran 25 minutes on one thread, so the run was stopped. The ECO, patch,
+views, the top's sign-off and the project's checks were not run on it. Runs
+repeat exactly at eight threads, so a build of the same commit will meet the
+same corner.
+
+Last signed off: both levels, in run release-2, one uninterrupted
+`make signoff` of commit `713d2d1`, with the RTL before `e6ea725`.
+`signoff run signoff/sre_tile.toml` gives SIGNOFF PASS with 27 checks passed, and `signoff run signoff/sre_top.toml` gives SIGNOFF
 PASS with 30 checks passed, among them slack and electrical in every mode and
 corner, routing, DRC on the deck's windows, LVS, gate-level runs, equivalence,
 RTL comparison, mutants, coverage, power (179.82 mW at TT), IR drop (1.41%),
@@ -247,9 +270,20 @@ Known weaknesses:
   routing that was withdrawn before it was reached; the stage stopped after its
   routed database, and the fill, the rest of the committed script, ran in a
   session of its own (runs/top_full_pass_7.rst).
-- The bench does not test a W1C write meeting a new error in the same cycle,
-  APPLY and a first beat on the same edge, ROWS = 0, scan, or profile taps
-  other than five.
+- The bench does not test APPLY and a first beat on the same edge, ROWS = 0,
+  scan, or profile taps other than five. Every reset in the bench changes a
+  quarter period after a clock edge, so a reset that changes on an edge is not
+  simulated, and the cut kernel reads and the writes cut two or three cycles
+  after their offer pass on the RTL before the port fixes too.
+- The port fixes mask each port's flop with the synchronized reset, so the
+  reset synchronizer's output flop now also starts a path to seven ports. Its
+  timing has been read only at release-3's global route, at SS: it is the worst
+  path to each of these ports, with setup slack of +57.0 ps at `s_axis_tready`,
+  +76.8 ps at `m_axis_tvalid` and +292 ps or more at the AXI4-Lite ports, and
+  its clock arrives 22 ps before the reference register's.
+- One comment in `rtl/sre_stream_in.sv` still says that, with `ENABLE` clear,
+  no beat past the end of the running swath is accepted; the specification
+  also lets the discarded tail of a long last row in.
 - The four-state check simulates the RTL as Yosys elaborates it (`read_slang`,
   `proc`), because Icarus 13 can't compile several of its constructs; the
   divider's toggle is deposited to 0 and to 1, since it is never reset.
