@@ -397,6 +397,16 @@ router's violation count, and for a signed-off run also the sign-off deck's.
      - 571 (593 after the third repair round)
      - 2 at the 43rd iteration, stopped
      - top 35,031 cells synthesized
+   * - strips-off
+     - e6ea725 and a script
+     - ``sre_top``
+     - release-3's global route detailed-routed again without the 96 keep-out strips at the memories' pin edges; 33 violations from the 11th to the 16th iteration, all in the lowest 4 um of ``ker_lo``'s pin edge, then 505 and 126; stopped in the 19th
+     - -28.9 (GR)
+     - -39.0 (GR)
+     - +12.7 (GR)
+     - as release-3
+     - 33 at the 16th iteration, stopped
+     - as release-3
    * - ci-2
      - b3fd138
      - ``sre_tile``, ``sre_top``
@@ -466,7 +476,8 @@ Records:
 - ci_1.rst: coverage in CI, the time of each part, the two lanes of
   ``make ci`` and a copy of the RTL that fails the coverage bar (ci-1).
 - port_faults.rst: three faults at the top's ports, their fixes and tests
-  (ci-2), and release-3, stopped in the top's detailed route.
+  (ci-2), and release-3, stopped in the top's detailed route at the channel
+  between the two kernel memories (strips-off).
 
 Excerpts of the reports of the latest runs are in tile/ and top/ (full-top-7),
 in top8/ for full-top-8, in top9/ for full-top-9, in top12/ for full-top-12,

@@ -133,5 +133,33 @@ was stopped, so the route stage's databases after global routing
 (``7_groute.odb``) are the last it wrote. Runs repeat exactly at eight threads,
 so a build of the same commit will meet the same corner.
 
+Strips off (an experiment)
+--------------------------
+
+To see whether the strip itself held the router, a script outside the flow
+loaded release-3's ``7_groute.odb``, removed the 96 strips along the memories'
+pin edges (the tiles' 128 stayed) and ran the same detailed route at eight
+threads (``release3/detailed_route_strips_off.txt``). It did no better: 33
+violations from the 11th to the 16th iteration, where release-3 had 41 at the
+12th and 12 at the 14th, then 505 and 126 in the next two. It was stopped in
+its 19th iteration. Every one of the 33 at the 16th lies within x = 263.9 to
+265.1 um and y = 131.2 to 135.1 um, the lowest 4 um of ``ker_lo``'s pin edge:
+spacing and end-of-line rules between the memory's read-data nets, one of
+them against the memory itself (``release3/route_drc_strips_off_16.txt``).
+
+So the cause is the channel between the two kernel memories, not the strip.
+``ker_lo`` (mirrored) and ``ker_hi`` face each other with their pin edges
+across the 10 um gap at x = 264.8 to 274.8 um, so both memories' read, write
+and address pins enter it. After the route stage's repairs it holds about
+1,900 standard cells, 207 um2 in 495 um2 of channel: 1,004 unnamed logic
+cells of the flattened top, 522 hold buffers, 73 repair buffers, the 171
+``kmem_write_data`` flops of the merged word and 11 cells of the kernel port.
+The kernel port's command now also holds the slot, the profile and the
+direction, 53 flops whose outputs feed the merge, and only those 11 of its
+cells sit in the channel. Release-2 routed the same channel clean, and these
+runs do not say what changed there; its database is not at hand to compare.
+
 Not run on release-3: the ECO, the patch, the views, the top's sign-off and
-the project's checks.
+the project's checks. The next build needs room in this channel first, for
+example the merge and its flops placed below the memories rather than between
+their pin edges; that has not been tried.

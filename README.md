@@ -123,9 +123,13 @@ would have repaired, but its detailed route held two violations of one net
 against the keep-out strip at the south-east corner of the memory
 `u_kernel_memory/u_ker_lo/u_ram` from its 36th iteration, and a stubborn-tiles
 iteration ran 25 minutes on one thread, so the run was stopped. The ECO, patch,
-views, the top's sign-off and the project's checks were not run on it. Runs
-repeat exactly at eight threads, so a build of the same commit will meet the
-same corner.
+views, the top's sign-off and the project's checks were not run on it. The
+same detailed route without the memories' strips (run strips-off) held 33
+violations in the same place, so the cause is the 10 um channel between the
+two kernel memories, whose pin edges face each other across it and which holds
+about 1,900 cells. Runs repeat exactly at eight threads, so a build of the same
+commit will meet the same channel, and the next build needs room there
+first.
 
 Last signed off: both levels, in run release-2, one uninterrupted
 `make signoff` of commit `713d2d1`, with the RTL before `e6ea725`.
