@@ -139,7 +139,8 @@ Not run
 -------
 
 - The parts were not timed at eight threads or on an idle machine.
-- The lock check was not applicable in the clean clone, which has no
-  ``../shared/lock`` beside it. It passes in the working clone.
+- The lock check was not applicable in the clean clone, which had no locked
+  limits beside it to compare with. It passes in the working clone, and in
+  run ci-2, whose clone had them.
 - The hand-run ``coverage`` target, which repeats mutants, was left as it is
   and not run.
