@@ -156,8 +156,12 @@ cells of the flattened top, 522 hold buffers, 73 repair buffers, the 171
 ``kmem_write_data`` flops of the merged word and 11 cells of the kernel port.
 The kernel port's command now also holds the slot, the profile and the
 direction, 53 flops whose outputs feed the merge, and only those 11 of its
-cells sit in the channel. Release-2 routed the same channel clean, and these
-runs do not say what changed there; its database is not at hand to compare.
+cells sit in the channel. The hold buffers there end on the two memories'
+write-data pins (123 ``wd_in`` pins of ``ker_lo`` and 124 of ``ker_hi``, the
+rest in chains), so the hold repair of the ``kmem_write_data`` to ``wd_in``
+paths fills the channel beside the pins. Release-2 routed the same channel
+clean, and these runs do not say what changed there; its database is not at
+hand to compare.
 
 Not run on release-3: the ECO, the patch, the views, the top's sign-off and
 the project's checks. The next build needs room in this channel first, for
