@@ -315,8 +315,8 @@ module sre_stream_in
 
   // Readiness looks one edge ahead. The framer takes a staged beat whenever the FIFO keeps a free entry
   // after this edge and it is not padding, holding or stopped by a kernel access. ENABLE only closes the
-  // port, and while it is clear the register takes one beat at a time, so that no beat past the end of the
-  // running swath is accepted.
+  // port, and while it is clear the register takes one beat at a time, so that no beat is accepted past the
+  // end of the running swath, or past the discarded tail of its last row if that row is long.
   logic in_swath_next;
   logic pad_next;
   logic hold_next;

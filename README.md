@@ -285,9 +285,6 @@ Known weaknesses:
   path to each of these ports, with setup slack of +57.0 ps at `s_axis_tready`,
   +76.8 ps at `m_axis_tvalid` and +292 ps or more at the AXI4-Lite ports, and
   its clock arrives 22 ps before the reference register's.
-- One comment in `rtl/sre_stream_in.sv` still says that, with `ENABLE` clear,
-  no beat past the end of the running swath is accepted; the specification
-  also lets the discarded tail of a long last row in.
 - The four-state check simulates the RTL as Yosys elaborates it (`read_slang`,
   `proc`), because Icarus 13 can't compile several of its constructs; the
   divider's toggle is deposited to 0 and to 1, since it is never reset.
