@@ -133,9 +133,9 @@ first.
 
 Last signed off: both levels, in run release-2, one uninterrupted
 `make signoff` of commit `713d2d1`, with the RTL before `e6ea725`.
-`signoff run signoff/sre_tile.toml` gives SIGNOFF PASS with 27 checks passed, and `signoff run signoff/sre_top.toml` gives SIGNOFF
-PASS with 30 checks passed, among them slack and electrical in every mode and
-corner, routing, DRC on the deck's windows, LVS, gate-level runs, equivalence,
+`signoff run signoff/sre_tile.toml` gave SIGNOFF PASS with 27 checks passed,
+and `signoff run signoff/sre_top.toml` gave SIGNOFF PASS with 30 checks
+passed, among them slack and electrical in every mode and corner, routing, DRC on the deck's windows, LVS, gate-level runs, equivalence,
 RTL comparison, mutants, coverage, power (179.82 mW at TT), IR drop (1.41%),
 clock, crossing and constraint checks, and the record against the top's rows
 in runs/signoff.csv (runs/release2/signoff.txt,
