@@ -72,7 +72,9 @@ CI on commit b3fd138 (run ci-2, ``.ci/run`` on a clean clone with an empty
 HOME) passed in 12:05: lines and branches 100% at both levels, the tile
 catching 30 of 30 mutants and the top 28 of 30 and 19 of 20 in control logic,
 with the same three survivors as release-2 (the centre-row mask of the west
-window column, the odd bank's address select, ``out_at_7``).
+window column, the odd bank's address select, ``out_at_7``). ``.ci/run`` on a clean
+clone of commit fc2fd97, whose RTL differs only in a comment, passed again in
+11:58.
 
 Release-3
 ---------
