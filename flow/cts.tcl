@@ -407,6 +407,64 @@ if {[llength $block_pins]} {
     detailed_placement
     estimate_parasitics -placement
   }
+
+  # Registers that drive a memory's data pins straight, with no logic between, must hold their
+  # output for the memory's 50 ps hold time after the memory's own clock edge, and that clock comes
+  # through the memory's gate, about a gate's delay after the registers'. Every bit then needs a
+  # chain of hold buffers at the memory pins: 521 of them stood in the kernel memories' 10 um pin
+  # gap at the global route of release-3, whose detailed route did not finish there. The gates of
+  # such registers (LATE_GATES) get whole buffers in front of them, so that their registers see
+  # the clock LATE_MARGIN after the memories named by LATE_MEMORIES, by mean arrival at SS. The hold
+  # check sets the registers' early arrival against the memories' late one, and a branch one buffer
+  # behind (registers 3 ps before the memories) still left its worst bit 5 ps short at FF before
+  # hold repair. These registers take their data from the same memories' read data, whose setup
+  # gains what the delay takes from the write side.
+  if {[info exists ::env(LATE_GATES)]} {
+    set late_nets {}
+    set late_gates {}
+    foreach inst [$block getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[regexp {^ICG} [[$inst getMaster] getName]] && [string match $::env(LATE_GATES) $name]} {
+        lappend late_gates $inst
+        dict set late_nets [[[$inst findITerm GCLK] getNet] getName] 1
+      }
+    }
+    set late_registers {}
+    set late_memories {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        if {[string match $::env(LATE_MEMORIES) [string map {\\ {}} [$inst getName]]]} {
+          lappend late_memories $pin
+        }
+      } elseif {[dict exists $late_nets [[$iterm getNet] getName]]} {
+        lappend late_registers $pin
+      }
+    }
+    if {![llength $late_gates] || ![llength $late_registers] || ![llength $late_memories]} {
+      error "LATE_GATES $::env(LATE_GATES): [llength $late_gates] gates, [llength $late_registers] registers;\
+        LATE_MEMORIES $::env(LATE_MEMORIES): [llength $late_memories] clock pins"
+    }
+    set register_mean [mean_arrival $late_registers]
+    set memory_mean [mean_arrival $late_memories]
+    set gap [expr {$memory_mean + $::env(LATE_MARGIN) - $register_mean}]
+    set count [expr {$gap > 0 ? int($gap / $::env(DELAY_STAGE) + 0.5) : 0}]
+    set index 0
+    foreach gate $late_gates {
+      if {$count} {
+        insert_delay [$gate findITerm CLK] $count clock_late${index}_delay
+      }
+      incr index
+    }
+    if {$count} {
+      detailed_placement
+      estimate_parasitics -placement
+    }
+    puts $handle [format "late gates %s: %d gates, %d registers at %.1f ps, memories %s at %.1f ps, %.1f ps to go with a margin of %s ps, %d buffers each" \
+      $::env(LATE_GATES) [llength $late_gates] [llength $late_registers] $register_mean $::env(LATE_MEMORIES) $memory_mean $gap $::env(LATE_MARGIN) $count]
+    puts $handle [format "late gates after: registers at %.1f ps" [mean_arrival $late_registers]]
+  }
   close $handle
 }
 
