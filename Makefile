@@ -102,7 +102,7 @@ top_env = DESIGN=sre_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TOP_LAYER=M7 CONGEST
   LEF_FILES="$(CELL_LEFS) $(SRAM_LEF) $(TILE)/sre_tile.lef" \
   LIB_FILES_SS="$(call top_libs,SS)" LIB_FILES_TT="$(call top_libs,TT)" \
   LIB_FILES_FF="$(call top_libs,FF)" PLACE_DENSITY=$(TOP_DENSITY) \
-  CHANNEL=$(TOP_CHANNEL) SPINE_HEIGHT=$(TOP_SPINE) MEMORY_GAP=$(TOP_MEMORY_GAP)
+  CHANNEL=$(TOP_CHANNEL) SPINE_HEIGHT=$(TOP_SPINE) MEMORY_GAP=$(TOP_MEMORY_GAP) FLIP_MEMORIES=u_ker_lo
 
 OR_FLAGS := -no_init -no_splash -threads $(THREADS) -exit
 

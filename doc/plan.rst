@@ -433,6 +433,19 @@ delayed by whole buffers behind the tap until their mean arrival equals the
 tiles' pin arrival plus the tile's mean insertion, so that top-to-tile
 transfers see no skew from the tile's own tree.
 
+The kernel memories' 200 write-data registers drive both memories' data pins
+with only an inverter between, and the memories' clock comes through their own
+gates, 25 ps after those registers' at SS. Against the memories' 50 ps hold,
+every bit then needed a chain of hold buffers in the 10 um pin gap that the two
+memories face: 521 of the gap's 1,822 cells at release-3's global route, where
+the other gaps held 20 to 97, and that run's detailed route did not finish at
+the gap's south end. The tree stage therefore puts three buffers in front of
+each copy of the merge gate that clocks these registers, so that they see the
+clock 40 ps after the memories by mean arrival at SS (539.5 against 507.4 ps
+on release-3's placement). Their data comes from the same memories' read data,
+which gains the delay for setup. The gap then holds 1,371 cells, 48 of them
+hold buffers.
+
 Before, the taps stood where the legalizer had moved them: four of the eight
 off their columns or above the memory row. On the placement of run full-top-6,
 that tree put the tile pins at 342.5 to 369.0 ps (placement parasitics, SS)
@@ -610,7 +623,12 @@ so every tile's pin edge faces the spine, lane 7 faces lane 8 and lane 0 faces
 lane 15. Channels between tiles are 10 um. The spine holds the twelve SRAMs in
 one row, in pairs whose pin edges face a shared 10 um gap: the west-half
 memories under the west tiles, class and kernel memories at the centre, the
-east-half memories under the east tiles. Logic bands of about 16 um run above
+east-half memories under the east tiles. The west kernel memory stands upside
+down, so that its read-data pins, the lowest quarter of a memory's pin edge,
+sit at the north end of the kernel gap and the east one's at the south end:
+the 400 read nets of the two end on registers in the logic bands, and with
+both memories upright they all left the gap by its south mouth, where a third
+of the top's global-route overflow gathered. Logic bands of about 16 um run above
 and below the SRAMs. Coverage pins are on the west edge at the spine, intensity
 pins on the east edge, and AXI4-Lite, ``clk``, resets, ``axil_phase`` and
 ``scan_en`` on the north edge in the channel between lanes 3 and 4. The pins of

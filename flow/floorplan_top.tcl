@@ -72,7 +72,12 @@ dict for {lane inst} $tiles {
 }
 
 # Memories in one row along the spine, west half, centre, east half. Each pair faces its
-# pins (the macro's west edge) across a gap that holds its logic.
+# pins (the macro's west edge) across a gap that holds its logic. The two kernel memories'
+# 400 read-data nets all end on registers in the logic bands. With both memories upright they
+# all left the gap by its south mouth, and the corner of u_ker_lo there held a third of the
+# top's global-route overflow and the last violations of the detailed routes of release-3 and
+# release-4. With u_ker_lo upside down (FLIP_MEMORIES), each memory's read data leaves the gap
+# by its own mouth.
 set order {u_cov_even_w u_cov_odd_w u_str_even_w u_str_odd_w u_cls_even u_cls_odd
   u_ker_lo u_ker_hi u_cov_even_e u_cov_odd_e u_str_even_e u_str_odd_e}
 set memory_master [[dict get $memories u_ker_lo] getMaster]
@@ -94,6 +99,11 @@ foreach wrapper $order {
   } else {
     set x [snap [expr {$centre + $gap / 2.0}] $grid_x]
     set orientation R0
+  }
+  # A memory named in FLIP_MEMORIES is also turned upside down (R180 for MY, MX for R0), so that
+  # its read-data pins, the lowest quarter of its pin edge, come to the top of the gap.
+  if {[info exists ::env(FLIP_MEMORIES)] && $wrapper in $::env(FLIP_MEMORIES)} {
+    set orientation [dict get {MY R180 R0 MX} $orientation]
   }
   place_macro -macro_name [[dict get $memories $wrapper] getName] -location [list $x $memory_y] -orientation $orientation
   incr index
