@@ -415,10 +415,11 @@ if {[llength $block_pins]} {
   # gap at the global route of release-3, whose detailed route did not finish there. The gates of
   # such registers (LATE_GATES) get whole buffers in front of them, so that their registers see
   # the clock LATE_MARGIN after the memories named by LATE_MEMORIES, by mean arrival at SS. The hold
-  # check sets the registers' early arrival against the memories' late one, and a branch one buffer
-  # behind (registers 3 ps before the memories) still left its worst bit 5 ps short at FF before
-  # hold repair. These registers take their data from the same memories' read data, whose setup
-  # gains what the delay takes from the write side.
+  # check sets the registers' early arrival against the memories' late one: with one buffer
+  # (registers 3 ps before the memories at SS) that early arrival at FF moved by 12 ps, which by
+  # estimate still leaves the worst bit about 5 ps short before hold repair. These registers take
+  # their data from the same memories' read data, whose setup gains what the delay takes from the
+  # write side.
   if {[info exists ::env(LATE_GATES)]} {
     set late_nets {}
     set late_gates {}

@@ -417,6 +417,36 @@ router's violation count, and for a signed-off run also the sign-off deck's.
      - not routed
      - not run
      - 14,357 tile cells placed
+   * - ci-3
+     - 21b70ad
+     - ``sre_tile``, ``sre_top``
+     - ``.ci/run`` from a clean clone with an empty HOME, beside release-4's route stage: 11:20 wall; bench, coverage and mutants pass at both levels
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not run
+     - as ci-2
+   * - release-4
+     - ab4661f (tile), 21b70ad (top from the tree)
+     - ``sre_tile``, ``sre_top``
+     - tile: release-3's build, SIGNOFF PASS again (27 checks); top: stages up to placement from fc2fd97 (netlist equal to e6ea725's), then ``make top`` of 21b70ad with the kernel memories' write-data registers clocked 40 ps after the memories; route stage clean; the ECO's full reroute held 2 violations from its 35th iteration and was stopped in its 43rd
+     - tile +13.1; top +7.9 (GR)
+     - top 0 (GR)
+     - tile FF +3.1; top +31.0 (GR)
+     - 585 (623 after the third repair round)
+     - 0 at the route stage's 29th iteration; ECO reroute 2 at the 42nd, stopped
+     - kernel channel 1,378 cells (1,822 in release-3)
+   * - flip-gr
+     - 21b70ad and ``FLIP_MEMORIES=u_ker_lo``
+     - ``sre_top``
+     - release-4's netlist placed again with ``ker_lo`` upside down, then global route for congestion only at four threads, against the same global route of release-4's placement (1,316 overflows, 445 at the kernel pair's ends)
+     - -44.3 (GR, ideal clocks; -72.0 before)
+     - -987.0 (GR; -453.4 before)
+     - +34.6 (GR)
+     - 962, 120 at the kernel pair
+     - not run
+     - as release-4
 
 Records:
 
@@ -476,12 +506,14 @@ Records:
 - ci_1.rst: coverage in CI, the time of each part, the two lanes of
   ``make ci`` and a copy of the RTL that fails the coverage bar (ci-1).
 - port_faults.rst: three faults at the top's ports, their fixes and tests
-  (ci-2), and release-3, stopped in the top's detailed route at the channel
-  between the two kernel memories (strips-off).
+  (ci-2), release-3, stopped in the top's detailed route at the channel
+  between the two kernel memories (strips-off), and release-4, whose
+  write-data clock emptied that channel of hold buffers, with the kernel
+  memory turned upside down at global route (ci-3, flip-gr).
 
 Excerpts of the reports of the latest runs are in tile/ and top/ (full-top-7),
 in top8/ for full-top-8, in top9/ for full-top-9, in top12/ for full-top-12,
 in top13/ for full-top-13, in top14/ for full-top-14, in release1/ for
 release-1, in release2/ for release-2, and in patch_access/ for patch-trial-b
-and patch-trial-c, in trunk/ for trunk-a, trunk-b and trunk-c, and in
-release3/ for release-3.
+and patch-trial-c, in trunk/ for trunk-a, trunk-b and trunk-c, in
+release3/ for release-3, and in release4/ for release-4.

@@ -1,10 +1,12 @@
-Port faults and release-3
-=========================
+Port faults, release-3 and release-4
+====================================
 
 Three faults at the top's ports were mended in the RTL of commit e6ea725, and
 the top-level testbench got a test for each. Release-3, the layout of the
 mended RTL, was started from an empty build folder and stopped in the top's
-detailed route, which did not converge at one corner of a memory.
+detailed route, which did not converge at one corner of a memory. Release-4
+took the hold buffers out of the channel at that corner and routed the route
+stage clean, but the ECO's full reroute did not converge at the same corner.
 
 The faults
 ----------
@@ -169,3 +171,116 @@ Not run on release-3: the ECO, the patch, the views, the top's sign-off and
 the project's checks. The next build needs room in this channel first, for
 example the merge and its flops placed below the memories rather than between
 their pin edges; that has not been tried.
+
+Release-4
+---------
+
+Release-4 is the layout of the mended RTL with room in that channel. The
+kernel memories' 200 write-data registers (the ``kmem_write_data`` flops of
+the merged word) drive both memories' ``wd_in`` pins through one inverter each,
+and the memories' own clock gates put the memories' clock about 25 ps after
+those registers' at SS. With the memories' 50 ps hold, release-3's tree left
+the worst of these bits 17.6 ps short at FF before repair (read on its
+``6_cts_ss.odb`` with placement parasitics), so hold repair put a chain on
+almost every pin. Commit 21b70ad clocks these registers later instead: the
+tree stage puts three buffers in front of each of the 13 copies of their
+clock gate, so that they see the clock 40 ps after the memories by mean
+arrival at SS (539.5 ps against 507.4 ps, ``release4/clock_tree.txt``). Their
+data comes from the same memories' read data, which gains the delay for setup.
+A first try of the tree alone with one buffer (registers 3 ps before the
+memories at SS) moved the registers' early arrival at FF by only 12 ps, which by
+that estimate leaves the worst bit about 5 ps short before repair; the 40 ps
+margin comes from that. The estimate was not checked by a timing run.
+
+The build: the tile build of release-3 (signed off again in the checkout of
+21b70ad, with the same figures, ``release4/tile_signoff.txt``), the top's
+stages from synthesis to placement as made from commit fc2fd97, whose
+synthesized netlist equals e6ea725's, and ``make top THREADS=8`` of commit
+21b70ad from the tree stage on. Make sees a changed ``flow/cts.tcl`` as an
+input of the tile's tree stage too; the new step runs only where
+``LATE_GATES`` is set, which the tile's settings do not set, so the tile's
+stages were marked up to date with ``make -t`` rather than run again. This is
+therefore not one build from an empty folder; such a build of 21b70ad has not
+been run.
+
+The kernel gap at the tree stage and at global route (counted on the
+databases by a script outside the flow, ``release4/clock_tree.txt``):
+
+==================  ============  ===========  ==============  ============
+Run, stage          Cells         Area um2     Hold buffers    Other gaps
+==================  ============  ===========  ==============  ============
+release-3, GR       1,822         196.3        521             1,194-1,392
+release-4, tree     1,371         162.3        48              1,141-1,332
+release-4, GR       1,378         163.9        48              1,196-1,393
+==================  ============  ===========  ==============  ============
+
+FF hold repair after the tree added 2,925 cells (3,342 in release-3). Global
+route left 585 overflows after its first pass and 623 after the third repair
+round (release-3: 571 and 593; release-2: 611 and 643); its setup went from
+-65.9 ps in the second round to -8.6 ps in the third and ended at +7.9 ps at
+SS with hold +31.0 ps (``release4/global_route.txt``).
+
+Detailed routing went from 26,030 violations to 39 at the 13th iteration, 4 at
+the 20th and none at the 29th, in 52.7 minutes at eight threads
+(``release4/detailed_route.txt``). The last violations stood where release-3's
+did, at the south-east corner of ``ker_lo``: read-data nets of that memory,
+whose 256 pins fill every M4 track of the lowest 12 um of its pin edge and
+whose loads all sit in the logic band below it, so that all of them leave the
+gap by its south mouth. Release-3 held 10 violations at its 20th iteration and
+2 from its 36th.
+
+The ECO then ran as in release-2. Its FF hold session found hold at +3.9 ps
+and left +8.3 ps with 18 cells added or resized. Its main session, on the
+extracted route-stage database at SS and FF, found setup at -14.2 ps over 54
+endpoints and 472 slew misses, and repaired them with 461 buffers and 13 VT
+swaps (setup +12.3 ps before its reroute). Its full reroute went from 27,154
+violations to 4 at the 21st iteration and 2 from the 35th to the 42nd
+(``release4/eco_detailed_route.txt``). The 43rd, a stubborn-tiles iteration,
+ran on one thread for over 20 minutes, as release-3's 43rd had, and the run
+was stopped there, so ``9_fill.odb`` is the last database it wrote. The ECO's
+reroute wrote no report of its last violations, so their place is not known;
+the route stage's last four all lay at the south-east corner of ``ker_lo``.
+Not run on release-4: the end of the ECO, the patch, the views, the top's
+sign-off and the project's checks.
+
+Read-data nets at the south mouth (an experiment)
+--------------------------------------------------
+
+The route stage's global route (``congestion.rpt``) put 203 of its 584
+overflows in gcells at x = 225 to 315 um and y = 115 to 140 um, that is at
+the kernel pair's south end, most of them on horizontal layers just inside
+``ker_lo``'s east edge over its lowest 7 um. The read-data pins (``rd_out``)
+take every M4 track of the lowest 12.3 um of each memory's pin edge. Each
+read net has three loads: a west and an east copy of the taps register
+(``kset_west``, ``kset_east``) and the read-data select. On release-4's
+global-route database, 489 of the 600 loads of ``ker_lo``'s read nets stand in
+the logic band below the pair, 88 in the gap and 23 further west, and of
+``ker_hi``'s 507 below and 93 in the gap. So nearly all 400 read nets leave
+the gap by its south mouth, and those to registers west of the gap cross over
+``ker_lo``'s corner on the layers above its M1 to M4 obstruction.
+
+Turning ``ker_lo`` upside down (R180 in place of MY) puts its read-data pins
+at the top of the gap, so that each memory's read data can leave by its own
+mouth. The same netlist was placed again from the floorplan on with that
+orientation and routed globally for congestion only (``flow/route_top.tcl``,
+at four threads, outside the Makefile's rules), against the same global route
+of release-4's placement (``release4/flip_global_route.txt``):
+
+=======================  ==============  ==============  ==================
+Placement                Overflow        Kernel pair     Setup, GR, ideal
+=======================  ==============  ==============  ==================
+release-4 (MY, R0)       1,316           445             -72.0 ps
+``ker_lo`` at R180       962             120             -44.3 ps
+=======================  ==============  ==============  ==================
+
+The pictures ``release4/congestion_release4_place.png`` and
+``release4/congestion_flip_place.png`` (``flow/congestion.py``, gcells over
+capacity in orange and red, memories in blue) show the hot spot at the kernel
+gap's south mouth gone, and a lighter spread in the north band above the class
+and kernel memories. The kernel pair's overflow is now split between the north
+end (79), the middle (37), where the write-data nets cross from one memory's
+pins to the other's about 10 um higher, and the south end (4). Total negative
+slack at that stage rose from -453 to -987 ps. The flow now uses this
+floorplan (``FLIP_MEMORIES=u_ker_lo`` in the Makefile's top settings). It has
+been judged at global route only: no clock tree, detailed route, ECO or
+sign-off has been run with it.

@@ -15,9 +15,9 @@ broadcast to the tiles. The current design is not signed off. Release-2, one
 build from a clean checkout of commit `713d2d1` (`make signoff`), gave SIGNOFF
 PASS for `sre_tile` and `sre_top`, and the project's own checks passed on it.
 Commit `e6ea725` then mended three faults at the top's ports in the RTL, and
-the layout of the mended top (release-3) has not reached sign-off: its
-detailed route did not converge at one memory corner and was stopped
-(runs/port_faults.rst).
+the layout of the mended top has not reached sign-off: release-3's detailed
+route and release-4's ECO reroute did not converge at one memory corner and
+were stopped (runs/port_faults.rst).
 
 ![Routed tile](runs/tile/final.png)
 
@@ -34,9 +34,11 @@ The layout figures come from run release-2 (runs/release2/, runs/release_2.rst):
 with no stop, which builds both levels, runs `signoff run` on each and the
 project's checks. Its databases and netlists equal release-1's byte for byte.
 The top's RTL has changed since (commit `e6ea725`), so its layout figures
-belong to the RTL before the port fixes. The tile is unchanged: release-3's
-tile gives the same figures. Bench, coverage and mutant figures are from the
-sign-off command on the RTL of commit `b3fd138` (CI run ci-2).
+belong to the RTL before the port fixes, and its flow has changed since too
+(commits `21b70ad` and later). The tile is unchanged: the tile sign-off runs
+of release-3 and release-4 give the same figures. Bench, coverage and mutant
+figures are from the sign-off command on the RTL of commit `b3fd138` (CI run
+ci-2), whose RTL the later commits keep.
 
 | Target | Limit | Measured | Status |
 | --- | --- | --- | --- |
@@ -93,8 +95,9 @@ four-state reset check, the testbench, mutants and coverage through
 tile flow through placement, the project's floorplan and scan check, and
 `signoff run --early` at both levels. The top's sign-off run takes longest,
 so it runs on 7 of the machine's 15 cores while the other parts run one after
-another at eight threads. CI took 12 minutes in run ci-2, a clean clone of
-commit `b3fd138` (runs/port_faults.rst), and 14 minutes in run ci-1
+another at eight threads. CI took 11 minutes in run ci-3, a clean clone of
+commit `21b70ad`, 12 minutes in run ci-2, a clean clone of commit `b3fd138`
+(runs/port_faults.rst, runs/index.rst), and 14 minutes in run ci-1
 (runs/ci_1.rst), each with other work on the machine.
 
 `make tile` and `make top` build each level to GDS and its views: LEF, Liberty
@@ -115,21 +118,28 @@ kernel command cut by `axil_rst_n` wrote zeros into another profile. The bench
 has a test for each, which fails on the RTL before the fix
 (runs/port_faults.rst). The tile's RTL is unchanged since `9e725df`.
 
-Not signed off: the top of the current RTL. Release-3 built the tile from an
-empty folder at eight threads and signed it off again (SIGNOFF PASS, 27 checks,
-the same figures as release-2), and ran the top from commit `e6ea725` as far as
-the route stage. Its global route left setup at -28.9 ps at SS, which the ECO
-would have repaired, but its detailed route held two violations of one net
-against the keep-out strip at the south-east corner of the memory
-`u_kernel_memory/u_ker_lo/u_ram` from its 36th iteration, and a stubborn-tiles
-iteration ran 25 minutes on one thread, so the run was stopped. The ECO, patch,
-views, the top's sign-off and the project's checks were not run on it. The
-same detailed route without the memories' strips (run strips-off) held 33
-violations in the same place, so the cause is the 10 um channel between the
-two kernel memories, whose pin edges face each other across it and which holds
-about 1,900 cells. Runs repeat exactly at eight threads, so a build of the same
-commit will meet the same channel, and the next build needs room there
-first.
+Not signed off: the top of the current RTL. Release-3 (commit `e6ea725`)
+stopped in the top's detailed route, which held two violations at the
+south-east corner of the memory `u_kernel_memory/u_ker_lo/u_ram` in the 10 um
+channel between the two kernel memories, whose pin edges face each other; that
+channel then held 1,822 cells, 521 of them hold buffers on the memories'
+write-data pins. Commit `21b70ad` clocks the 200 write-data registers 40 ps
+after the memories instead, which leaves 48 hold buffers and 1,378 cells there
+at global route. Release-4 (the tile build of release-3, signed off again in
+the checkout of `21b70ad` with the same figures, and the top from the tree
+stage on at `21b70ad`) routed the route stage clean: global route left 623
+overflows and setup +7.9 ps at SS, and detailed routing ended with no
+violation at its 29th iteration. The ECO's full reroute then held 2
+violations from its 35th iteration, and the run was stopped in its 43rd
+(runs/port_faults.rst, section "Release-4"). The patch, the views, the top's
+sign-off and the project's checks were not run on it. A third of the route
+stage's global-route overflow lies at the channel's south mouth, by which
+nearly all 400 read-data nets of the two kernel memories leave for their
+registers in the logic band below. The flow now turns the west kernel memory
+upside down, so that each memory's read data leaves by its own mouth: on the
+same netlist this took the global route's overflow from 1,316 to 962 and that
+at the kernel pair from 445 to 120 (run flip-gr, global route for congestion
+only). It has not been routed in detail; the next release build is the test.
 
 Last signed off: both levels, in run release-2, one uninterrupted
 `make signoff` of commit `713d2d1`, with the RTL before `e6ea725`.
@@ -175,8 +185,9 @@ does (commit `9f7a841`, runs/top_full_pass_12.rst).
 
 Still listed in signoff/pending, with their figures: the cell counts of both
 levels against the plan's estimates, the global route's overflow of the
-top (611), which the detailed router clears, and two of the plan's clock
-budgets. The tile pins see the clock 341.8 to 365.2 ps after the port at SS
+top (611 in release-2, 623 in release-4), which the route stage's detailed
+router cleared in both although release-4's ECO reroute did not, and two of
+the plan's clock budgets. The tile pins see the clock 341.8 to 365.2 ps after the port at SS
 against the plan's 250 ps, and the tile's own tree spreads by 59.4 ps against
 30 ps (runs/release_2.rst). The specification's caps, 600 ps to any flop and
 100 ps of skew across the tiles, are met.
@@ -195,6 +206,16 @@ Known weaknesses:
   its transition from 5 to 320 ps (commit `dc10239`), built from five scalar
   models; the clock pin's own transition is not a table index. Flat timing
   (`checks/flat_timing.sh`) remains the full check across the boundary.
+- The kernel memories' write-data registers are clocked 40 ps after the
+  memories (commit `21b70ad`). The margin rests on an estimate from the shift
+  of their early arrival at FF with one buffer, not on a timing run, and the
+  registers now stand about 40 ps later than the rest of the spine, which the
+  flat-timing insertion figures of a routed top will show; no routed top with
+  this tree has reached flat timing or sign-off.
+- The west kernel memory stands upside down (`FLIP_MEMORIES`) on the strength
+  of one global route for congestion only (run flip-gr). Its write-data nets
+  now cross the gap to pins about 10 um higher on the other memory, and the
+  total negative slack at that global route rose from -453 to -987 ps.
 - The hand-off SDCs state each port delay as a number for setup at SS and hold
   at FF only. Read in OpenSTA, the AXI4-Lite ports' slack differs from the
   committed constraints' by the clock reconvergence credit on `axil_clk`
