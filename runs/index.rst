@@ -427,6 +427,16 @@ router's violation count, and for a signed-off run also the sign-off deck's.
      - not routed
      - not run
      - as ci-2
+   * - ci-4
+     - 062b474
+     - ``sre_tile``, ``sre_top``
+     - ``.ci/run`` from a clean clone with an empty HOME, with the upside-down kernel memory in the Makefile and flip-gr's tree stage beside it: 13:17 wall; bench, coverage and mutants pass at both levels
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not run
+     - as ci-2
    * - release-4
      - ab4661f (tile), 21b70ad (top from the tree)
      - ``sre_tile``, ``sre_top``
@@ -440,7 +450,7 @@ router's violation count, and for a signed-off run also the sign-off deck's.
    * - flip-gr
      - 21b70ad and ``FLIP_MEMORIES=u_ker_lo``
      - ``sre_top``
-     - release-4's netlist placed again with ``ker_lo`` upside down, then global route for congestion only at four threads, against the same global route of release-4's placement (1,316 overflows, 445 at the kernel pair's ends)
+     - release-4's netlist placed again with ``ker_lo`` upside down, then global route for congestion only at four threads, against the same global route of release-4's placement (1,316 overflows, 445 at the kernel pair's ends); tree stage after it: setup +21.4, FF hold +11.5 with 3,223 cells
      - -44.3 (GR, ideal clocks; -72.0 before)
      - -987.0 (GR; -453.4 before)
      - +34.6 (GR)

@@ -284,3 +284,12 @@ slack at that stage rose from -453 to -987 ps. The flow now uses this
 floorplan (``FLIP_MEMORIES=u_ker_lo`` in the Makefile's top settings). It has
 been judged at global route only: no clock tree, detailed route, ECO or
 sign-off has been run with it.
+
+The tree stage was then run on that placement too (``flow/cts.tcl`` and
+``flow/hold_ff.tcl`` at four threads, outside the Makefile's rules,
+``release4/flip_global_route.txt``): three buffers again in front of the merge
+gate's copies (registers 550.2 ps against the memories' 514.7 ps), setup after
+the tree +21.4 ps at SS, FF setup +214.3 ps, and FF hold from -26.6 ps to
++11.5 ps with 3,223 cells added, which stops short of that step's 15 ps
+margin (release-4: +15.0 ps with 2,925 cells). The kernel gap then holds
+1,391 cells with 67 hold buffers, the other gaps 1,073 to 1,312.
