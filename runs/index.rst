@@ -450,7 +450,7 @@ router's violation count, and for a signed-off run also the sign-off deck's.
    * - flip-gr
      - 21b70ad and ``FLIP_MEMORIES=u_ker_lo``
      - ``sre_top``
-     - release-4's netlist placed again with ``ker_lo`` upside down, then global route for congestion only at four threads, against the same global route of release-4's placement (1,316 overflows, 445 at the kernel pair's ends); tree stage after it: setup +21.4, FF hold +11.5 with 3,223 cells
+     - release-4's netlist placed again with ``ker_lo`` upside down, then global route for congestion only at four threads, against the same global route of release-4's placement (1,316 overflows, 445 at the kernel pair's ends); tree stage after it: setup +21.4, FF hold +11.5 with 3,223 cells; then the route stage's first global route: 332 overflows (release-4: 585), 40 at the kernel pair (203), setup -121.0 before repair
      - -44.3 (GR, ideal clocks; -72.0 before)
      - -987.0 (GR; -453.4 before)
      - +34.6 (GR)

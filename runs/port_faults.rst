@@ -293,3 +293,11 @@ the tree +21.4 ps at SS, FF setup +214.3 ps, and FF hold from -26.6 ps to
 +11.5 ps with 3,223 cells added, which stops short of that step's 15 ps
 margin (release-4: +15.0 ps with 2,925 cells). The kernel gap then holds
 1,391 cells with 67 hold buffers, the other gaps 1,073 to 1,312.
+
+Last, the route stage's script up to its first global route (at eight
+threads, outside the Makefile's rules) ran on that tree-stage database: 332
+overflows against release-4's 585 at the same point (release-3: 571,
+release-2: 611), 40 of them at the kernel pair against 203, with setup at
+-121.0 ps (TNS -7,056.8 ps) at SS before any repair. Release-4 wrote no setup
+figure at that point, so that one has nothing to compare with; the route
+stage's repair rounds follow it.

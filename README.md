@@ -139,7 +139,8 @@ registers in the logic band below. The flow now turns the west kernel memory
 upside down, so that each memory's read data leaves by its own mouth: on the
 same netlist this took the global route's overflow from 1,316 to 962 and that
 at the kernel pair from 445 to 120 (run flip-gr, global route for congestion
-only). It has not been routed in detail; the next release build is the test.
+only), and the route stage's first global route after the tree from 585 to
+332. It has not been routed in detail; the next release build is the test.
 
 Last signed off: both levels, in run release-2, one uninterrupted
 `make signoff` of commit `713d2d1`, with the RTL before `e6ea725`.
