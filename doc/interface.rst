@@ -16,7 +16,7 @@ Port                     Dir  Width  Clock        Notes
 ``axil_rst_n``           in   1      async        AXI4-Lite domain reset, active low
 ``s_axis_tdata``         in   128    ``clk``      coverage, lane i in bits ``8i+7:8i``
 ``s_axis_tvalid``        in   1      ``clk``
-``s_axis_tready``        out  1      ``clk``      from a flop
+``s_axis_tready``        out  1      ``clk``      from flops (its own and the synchronized reset), with no path from an input
 ``s_axis_tlast``         in   1      ``clk``      last beat of a row
 ``s_axis_tuser``         in   1      ``clk``      first beat of a swath
 ``m_axis_tdata``         out  192    ``clk``      intensity, lane i in bits ``12i+11:12i``

@@ -171,7 +171,8 @@ Stages
 Stage                      Where      What
 =========================  =========  ================================================================
 Input                      top, west  two-beat input register, framer, 8-beat input FIFO,
-                                      ``s_axis_tready`` from a flop
+                                      ``s_axis_tready`` from flops (its own and the synchronized
+                                      reset), with no path from an input
 Coverage line buffer       top        read the bank of the segment's parity, write the shifted word
                                       (newest row in, oldest out) one advance later
 Gradient window            top, tile  3x3 coverage of rows r-2 to r registered in the spine, the eight
@@ -238,10 +239,11 @@ engine, so it keeps advancing until a beat enters the FIFO and tvalid rises. An
 AXI4-Stream receiver may wait for TVALID before it asserts TREADY, and the
 engine would otherwise wait for tready for ever.
 
-``s_axis_tready`` comes from a flop. It is high when the framer can take a beat
-at the next edge (the input FIFO keeps a free entry, the framer is not padding or
-holding a beat, the core domain is not in reset and no kernel access is running),
-a swath is in progress or ``ENABLE`` is set, and the input register has room. No
+``s_axis_tready`` comes from flops (its own and the synchronized reset), with no
+path from an input. It is high when the framer can take a beat at the next edge
+(the input FIFO keeps a free entry, the framer is not padding or holding a beat,
+the core domain is not in reset and no kernel access is running), a swath is in
+progress or ``ENABLE`` is set, and the input register has room. No
 beat is lost or repeated, and with tready held high and swaths back to back,
 both streams carry sixteen pixels every cycle.
 
