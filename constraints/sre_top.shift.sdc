@@ -25,8 +25,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
-# Scan shifting is on, so every clock gate passes every pulse.
-set_case_analysis 1 [get_ports scan_en]
+# Shift enable is held on the scan flops' SE pins and not at the port. The timer stops the clock
+# of an integrated clock gate whose SE pin is constant, which would leave every register behind a
+# gate unclocked, while the gate in silicon passes every pulse.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] \
+  -filter "name == SE"]
 
 # drivers and loads
 # The timing views leave the driver out, because write_timing_model would add its delay to every arc.

@@ -229,9 +229,10 @@ Each level is handed off with one SDC for each mode (``sre_top.func.sdc``,
 netlist, SPEF and Liberty views. A file holds the mode's constraints as they
 apply to the routed level and needs no other file or Tcl variable. It contains
 the clocks, with ``axil_clk`` generated on every clone of the divider's clock
-gate, the uncertainty, the derates with the memories' own, case analysis on
-``scan_en``, the drivers and loads of the ports, the slew limit, the bound on
-the resets with their hold exception, and every port delay.
+gate, the uncertainty, the derates with the memories' own, the case analysis
+(on ``scan_en`` in ``func`` and on every scan flop's SE pin in ``shift``), the
+drivers and loads of the ports, the slew limit, the bound on the resets with
+their hold exception, and every port delay.
 
 The committed constraints count each port budget from the register whose clock
 arrives nearest the mean, so the budget moves with the clock tree. In the
@@ -253,8 +254,4 @@ clock's first source pin, where with the committed constraints it credits the
 reference register's own spread. On the top after clock tree synthesis, the
 AXI4-Lite outputs read 48 to 89 ps more slack from the hand-off files and the
 inputs up to 14 ps less, while the worst ``axil_clk`` port, every other port
-and the worst slack of the level agree within 0.01 ps. In the shift mode, case
-analysis of ``scan_en`` = 1 disables the CLK to GCLK arc of the kit's clock
-gate in OpenSTA, so every register behind a clock gate is unclocked, with the
-committed constraints as well as with the hand-off files (3,550 unconstrained
-endpoints in the tile, 34,721 in the top after clock tree synthesis).
+and the worst slack of the level agree within 0.01 ps.

@@ -377,10 +377,13 @@ between the two domains are ordinary synchronous paths with no exception.
 ``axil_phase`` gives its phase at the boundary. The two modes are ``func`` and
 ``shift`` (scan shift, ``clk`` at 10 ns, ``scan_en`` high). In ``shift`` every
 clock gate passes every pulse through its test enable, so every flop sees
-``clk``. The shift constraints still name the divider's output ``axil_clk``,
-at the period of ``clk``, so that the AXI4-Lite ports count from the mean
-arrival of their own registers in both modes. Those registers sit behind the
-divider's gate, about 50 ps later than the core's mean.
+``clk``. The shift constraints hold ``scan_en`` high on the scan flops' SE pins
+and not at the port, because the timer stops the clock of a gate whose test
+enable is held constant and would leave every gated register untimed. They name
+the divider's output ``axil_clk``, at the period of ``clk``, so that the
+AXI4-Lite ports count from the mean arrival of their own registers in both
+modes. Those registers sit behind the divider's gate, about 50 ps later than the
+core's mean.
 
 Clock gates (``sre_clock_gate`` around ``ICGx1_ASAP7_75t_R``), SRAMs
 (``sre_sram``) and synchronizers (``sre_sync``) sit behind wrappers. Scan is

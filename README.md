@@ -221,9 +221,7 @@ Known weaknesses:
   at FF only. Read in OpenSTA, the AXI4-Lite ports' slack differs from the
   committed constraints' by the clock reconvergence credit on `axil_clk`
   (outputs up to 89 ps more, inputs up to 14 ps less, on the top after clock
-  tree synthesis), and in the shift mode every register behind a clock gate is
-  unclocked with either set of constraints ("Southport-SRE interface", section
-  "Hand-off constraints").
+  tree synthesis; "Southport-SRE interface", section "Hand-off constraints").
 - The tile's clock spread is 59.4 ps at SS in release-2 against the plan's
   30 ps, by design: its input registers take the clock 35 ps early to meet the
   port hold check. With the 23 ps between the tile pins, the skew across the
