@@ -58,28 +58,42 @@ proc serpentine {flops column_width} {
   return $ordered
 }
 
-# A synchronizer's first stage is followed by its second, so no chain ends on it.
-proc keep_synchronizers_together {flops} {
-  foreach flop $flops {
-    if {![string match */meta\$* [$flop getName]]} {
-      continue
+# second stage of a synchronizer, the flop whose D its first stage drives
+proc second_stage {flop} {
+  set second {}
+  foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D" && [regexp {^SDFH} [[$inst getMaster] getName]]} {
+      set second $inst
     }
-    set second {}
-    foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D" && [regexp {^SDFH} [[$inst getMaster] getName]]} {
-        set second $inst
-      }
-      if {[regexp {^INV} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
-        foreach load [[[$inst findITerm Y] getNet] getITerms] {
-          if {[[$load getMTerm] getName] eq "D" && [regexp {^SDFH} [[[$load getInst] getMaster] getName]]} {
-            set second [$load getInst]
-          }
+    if {[regexp {^INV} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "D" && [regexp {^SDFH} [[[$load getInst] getMaster] getName]]} {
+          set second [$load getInst]
         }
       }
     }
-    if {$second eq ""} {
-      error "no second stage after [$flop getName]"
+  }
+  if {$second eq ""} {
+    error "no second stage after [$flop getName]"
+  }
+  return $second
+}
+
+proc first_stage {flop} {
+  return [string match */meta\$* [$flop getName]]
+}
+
+# A synchronizer's first stage is followed by its second, so no chain ends on it. Both must be in
+# the list already.
+proc keep_synchronizers_together {flops} {
+  foreach flop $flops {
+    if {![first_stage $flop]} {
+      continue
+    }
+    set second [second_stage $flop]
+    if {[lsearch -exact $flops $second] < 0} {
+      error "[$second getName] follows [$flop getName] but is on another chain"
     }
     set flops [lsearch -all -inline -not -exact $flops $second]
     set index [lsearch -exact $flops $flop]
@@ -108,11 +122,16 @@ proc add_lockup {from_net clock_net name} {
 }
 
 # Connect one ordered chain from a net into the first SI, lockups at each change of clock domain.
+set stitched {}
 proc connect_chain {name input_net flops} {
   set net $input_net
   set previous {}
   set index 0
   foreach flop $flops {
+    if {[dict exists $::stitched $flop]} {
+      error "[$flop getName] is on two chains"
+    }
+    dict set ::stitched $flop $name
     if {$previous ne "" && [clock_domain $previous] ne [clock_domain $flop]} {
       set net [add_lockup $net [[$previous findITerm CLK] getNet] ${name}_lockup_$index]
     }
@@ -190,6 +209,20 @@ if {$::env(DESIGN) eq "sre_tile"} {
       }
     }
     dict lappend groups [lindex $best 0] $flop
+  }
+
+  # A synchronizer's second stage goes to its first stage's chain, wherever it stands.
+  dict for {lane group} $groups {
+    foreach flop $group {
+      if {![first_stage $flop]} {
+        continue
+      }
+      set second [second_stage $flop]
+      dict for {other members} $groups {
+        dict set groups $other [lsearch -all -inline -not -exact $members $second]
+      }
+      dict lappend groups $lane $second
+    }
   }
   dict for {lane pin} $tile_pins {
     set group [expr {[dict exists $groups $lane] ? [dict get $groups $lane] : {}}]
