@@ -98,7 +98,7 @@ top_env = DESIGN=sre_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TOP_LAYER=M7 CONGEST
   GATE_FANOUT=$(TOP_GATE_FANOUT) GATE_CELL=ICGx4_ASAP7_75t_L CLOCK_VT=L \
   CLOCK_LEVELS="6 BUFx8 4 BUFx12f" TRUNK_LEVELS="2 BUFx24 2 BUFx24 2 BUFx24" \
   TILE_TIMING_REPORT=$(TILE)/reports/final_SS.txt TILE_PIN_DRIVER=BUFx12f DELAY_STAGE=20 MAX_CLOCK_WIRE=60 TRUNK_WIRE=120 GATE_SPAN=20 \
-  LATE_GATES="u_stream_control/u_kernel_port/u_merge_gate/*" LATE_MEMORIES="u_kernel_memory/u_ker_*/u_ram" LATE_MARGIN=40 \
+  LATE_GATES="u_stream_control/u_kernel_port/u_merge_gate/*" LATE_MEMORIES="u_kernel_memory/u_ker_*/u_ram" LATE_MARGIN=25 \
   LEF_FILES="$(CELL_LEFS) $(SRAM_LEF) $(TILE)/sre_tile.lef" \
   LIB_FILES_SS="$(call top_libs,SS)" LIB_FILES_TT="$(call top_libs,TT)" \
   LIB_FILES_FF="$(call top_libs,FF)" PLACE_DENSITY=$(TOP_DENSITY) \

@@ -444,12 +444,15 @@ gates, 25 ps after those registers' at SS. Against the memories' 50 ps hold,
 every bit then needed a chain of hold buffers in the 10 um pin gap that the two
 memories face: 521 of the gap's 1,822 cells at release-3's global route, where
 the other gaps held 20 to 97, and that run's detailed route did not finish at
-the gap's south end. The tree stage therefore puts three buffers in front of
-each copy of the merge gate that clocks these registers, so that they see the
-clock 40 ps after the memories by mean arrival at SS (539.5 against 507.4 ps
-on release-3's placement). Their data comes from the same memories' read data,
-which gains the delay for setup. The gap then holds 1,371 cells, 48 of them
-hold buffers.
+the gap's south end. The tree stage therefore puts two buffers in front of each
+copy of the merge gate that clocks these registers, so that they see the clock
+about 16 ps after the memories by mean arrival at SS (531.0 against 514.7 ps on
+the placement of release-5's netlist). Their data comes from the same memories'
+read data, which gains the delay for setup. The gap then holds 1,476 cells after
+the tree, 162 of them hold buffers. These registers are the latest in the top,
+and the 600 ps insertion cap limits their delay. Three buffers, as in release-5,
+left 67 hold buffers in the gap but put the registers at up to 600.8 ps in flat
+timing at SS.
 
 Before, the taps stood where the legalizer had moved them: four of the eight
 off their columns or above the memory row. On the placement of run full-top-6,

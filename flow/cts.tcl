@@ -414,12 +414,12 @@ if {[llength $block_pins]} {
   # chain of hold buffers at the memory pins: 521 of them stood in the kernel memories' 10 um pin
   # gap at the global route of release-3, whose detailed route did not finish there. The gates of
   # such registers (LATE_GATES) get whole buffers in front of them, so that their registers see
-  # the clock LATE_MARGIN after the memories named by LATE_MEMORIES, by mean arrival at SS. The hold
-  # check sets the registers' early arrival against the memories' late one: with one buffer
-  # (registers 3 ps before the memories at SS) that early arrival at FF moved by 12 ps, which by
-  # estimate still leaves the worst bit about 5 ps short before hold repair. These registers take
-  # their data from the same memories' read data, whose setup gains what the delay takes from the
-  # write side.
+  # the clock LATE_MARGIN after the memories named by LATE_MEMORIES, by mean arrival at SS. They are
+  # then the latest registers of the top, so the 600 ps insertion cap bounds the margin: three
+  # buffers (40 ps) put them at up to 600.8 ps in flat timing of a routed top, and two (25 ps) leave
+  # 162 hold buffers in the kernel memories' gap after the tree, against 67 with three. These
+  # registers take their data from the same memories' read data, whose setup gains what the delay
+  # takes from the write side.
   if {[info exists ::env(LATE_GATES)]} {
     set late_nets {}
     set late_gates {}
