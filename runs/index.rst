@@ -457,6 +457,56 @@ router's violation count, and for a signed-off run also the sign-off deck's.
      - 962, 120 at the kernel pair
      - not run
      - as release-4
+   * - ci-5
+     - b334af6
+     - ``sre_tile``, ``sre_top``
+     - ``.ci/run`` from a clean clone with an empty HOME, beside release-5's route stage: 13:42 wall; bench, coverage and mutants pass at both levels, and the early sign-off runs read the new shift constraints
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not judged
+   * - release-5
+     - b334af6 (started on fa81ca6, see the record)
+     - ``sre_tile``, ``sre_top``
+     - ``make -j2 signoff THREADS=8`` from an empty build folder to the end of the top's flow; tile SIGNOFF PASS (27 checks); the scan flush of the top failed, which stopped make, and the top's sign-off was then run by hand: SIGNOFF PASS (30 checks); flat timing failed at SS on 5 clock pins over the 600 ps insertion cap (600.8 ps)
+     - tile +13.1; top +0.1 (flat +0.1)
+     - 0
+     - tile FF +3.1; top FF +5.1 (flat +0.2)
+     - 332 (382 after the third repair round)
+     - 0 at the route stage's 4th iteration; ECO reroute 0 at the 7th; sign-off deck 0 on 301 of 1,504 windows
+     - kernel gap 1,391 cells after the tree, 67 hold buffers
+   * - stitch-5
+     - 2684a16
+     - ``sre_top``
+     - release-5's power-grid database placed again at four threads with the mended stitch; the scan flush of a netlist written from it passes on all 16 chains
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - as release-5
+   * - margin-25
+     - d318011
+     - ``sre_top``
+     - stitch-5's placement through the tree stage at four threads with two delay buffers before the write-data registers' gates (LATE_MARGIN 25): registers at 531.0 ps against the memories' 514.7 ps (550.2 with three), FF hold repair 3,278 cells (3,223)
+     - +21.4 (tree)
+     - 0 (tree)
+     - +3.5 (tree); FF +11.5
+     - not run
+     - not run
+     - kernel gap 1,476 cells, 162 hold buffers
+   * - ci-6
+     - d318011
+     - ``sre_tile``, ``sre_top``
+     - ``.ci/run`` from a clean clone with an empty HOME, beside release-5's top sign-off: 15:04 wall; bench, coverage and mutants pass at both levels, and the tile's placement stage with the changed stitch passes the project's floorplan and scan check
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not judged
 
 Records:
 
@@ -520,10 +570,15 @@ Records:
   between the two kernel memories (strips-off), and release-4, whose
   write-data clock emptied that channel of hold buffers, with the kernel
   memory turned upside down at global route (ci-3, flip-gr).
+- release_5.rst: the first build of the mended RTL to the end of the flow,
+  with the shift constraints that time every register, its broken scan chains
+  and insertion miss, and the two flow changes after it (ci-5, release-5,
+  stitch-5, margin-25, ci-6).
 
 Excerpts of the reports of the latest runs are in tile/ and top/ (full-top-7),
 in top8/ for full-top-8, in top9/ for full-top-9, in top12/ for full-top-12,
 in top13/ for full-top-13, in top14/ for full-top-14, in release1/ for
 release-1, in release2/ for release-2, and in patch_access/ for patch-trial-b
 and patch-trial-c, in trunk/ for trunk-a, trunk-b and trunk-c, in
-release3/ for release-3, and in release4/ for release-4.
+release3/ for release-3, in release4/ for release-4, and in release5/ for
+release-5, stitch-5 and margin-25.

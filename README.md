@@ -11,55 +11,57 @@ edge pixels scatter along their edge normals, rounded and saturated once.
 The block is built on ASAP7 at 1.1 GHz as sixteen hardened tiles (`sre_tile`,
 one per pixel lane) under a top (`sre_top`) that holds twelve
 `fakeram7_64x256` SRAMs, the AXI4-Lite registers, row sequencing, stall and the
-broadcast to the tiles. The current design is not signed off. Release-2, one
-build from a clean checkout of commit `713d2d1` (`make signoff`), gave SIGNOFF
-PASS for `sre_tile` and `sre_top`, and the project's own checks passed on it.
-Commit `e6ea725` then mended three faults at the top's ports in the RTL, and
-the layout of the mended top has not reached sign-off: release-3's detailed
-route and release-4's ECO reroute did not converge at one memory corner and
-were stopped (runs/port_faults.rst).
+broadcast to the tiles. The current commit has no signed-off build. Release-5, one
+build from a clean clone of commit `b334af6`, is the first layout of the
+current RTL to reach the end of the flow. Both levels route clean and
+`signoff run` gives SIGNOFF PASS for `sre_tile` and SIGNOFF PASS for `sre_top`,
+but two of the project's own checks fail on its top: two scan chains are
+broken, and 5 write-data registers see the clock up to 0.8 ps beyond the
+600 ps insertion cap (runs/release_5.rst). Commits `2684a16` and `d318011`
+mend both causes in the flow, and no layout with them has been built yet.
+Release-2 (commit `713d2d1`, the RTL before the port fixes of `e6ea725`) is the
+last build that signed off with every check passing.
 
 ![Routed tile](runs/tile/final.png)
 
 *`sre_tile` after routing, fill and ECO (run full-tile-6): 46.656 x 93.960 um,
 every signal pin on the south edge, which faces the spine, and the M6 supply
 straps.
-The routed top is in `runs/release1/final.png` (release-1, whose final
-database equals release-2's).*
+The routed top of release-5 is in `runs/release5/final.png`.*
 
 ## Targets and results
 
-The layout figures come from run release-2 (runs/release2/, runs/release_2.rst):
-`make -j2 signoff` at eight threads from a clean checkout of commit `713d2d1`,
-with no stop, which builds both levels, runs `signoff run` on each and the
-project's checks. Its databases and netlists equal release-1's byte for byte.
-The top's RTL has changed since (commit `e6ea725`), so its layout figures
-belong to the RTL before the port fixes, and its flow has changed since too
-(commits `21b70ad` and later). The tile is unchanged: the tile sign-off runs
-of release-3 and release-4 give the same figures. Bench, coverage and mutant
-figures are from the sign-off command on the RTL of commit `b3fd138` (CI run
-ci-2), whose RTL the later commits keep.
+The figures come from run release-5 (runs/release5/, runs/release_5.rst):
+`make -j2 signoff` at eight threads from a clean clone with an empty build
+folder, started on commit `fa81ca6` and brought to `b334af6` before any target
+that reads the files changed between them (documents and the shift
+constraints). Make stopped at the project's scan flush, after both levels'
+flows and the tile's sign-off, and the top's sign-off, flat timing and the
+SLVT share were then run by hand on the same build. Bench, coverage and mutant
+figures are from the same sign-off runs. The flow has changed since (commits
+`2684a16` and `d318011`), and no build of it has been made.
 
 | Target | Limit | Measured | Status |
 | --- | --- | --- | --- |
-| Setup at SS (0.63 V, 100 C, 5% OCV, 27 ps), 909 ps | WNS >= 0 | tile +13.1 ps; top +2.4 ps | met |
-| Hold at SS, TT and FF (8 ps) | >= 0 | tile +3.1 ps, top +6.3 ps, both at FF, in `func` and `shift` | met |
+| Setup at SS (0.63 V, 100 C, 5% OCV, 27 ps), 909 ps | WNS >= 0 | tile +13.1 ps; top +0.1 ps | met |
+| Hold at SS, TT and FF (8 ps) | >= 0 | tile +3.1 ps, top +5.1 ps, both at FF, in `func` and `shift` with every register clocked | met |
 | Throughput, tready held high | 16 pixels per cycle | 16.000 (run `test=workload`) | met on RTL |
-| No lost or repeated beat, bit-exact | 11 bench runs | all pass on RTL (ci-2); release-2's netlists passed the 10 runs of its bench | met on RTL |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels (run ci-2) | met |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30; top 28 of 30 and 19 of 20 (run ci-2) | met |
+| No lost or repeated beat, bit-exact | 11 bench runs | all pass on RTL and in the sign-off's gate-level runs (release-5) | met |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels (release-5) | met |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30; top 28 of 30 and 19 of 20 (release-5) | met |
 | Freeze after tready falls | within 4 cycles | third edge, RTL assertion `freeze_rule` | met on RTL |
 | SLVT share | at most 35% per level | 0% (RVT and LVT only), `checks/slvt_share.py` | met |
-| Clock insertion | 600 ps (700 ps on `axil_clk`) | flat timing of the routed hierarchy at SS: 397.6 to 552.7 ps, axil_clk up to 558.0 ps | met |
-| Skew across all tiles | 100 ps | 83.0 ps at SS, 56.9 ps at FF (flat timing) | met |
+| Clock insertion | 600 ps (700 ps on `axil_clk`) | flat timing of the routed hierarchy at SS: 406.0 to 600.8 ps, 5 write-data registers over 600 ps; axil_clk up to 568.7 ps | missed in release-5; `d318011` not built |
+| Skew across all tiles | 100 ps | 77.5 ps at SS, 51.8 ps at FF (flat timing) | met |
 | Outline | about 1.5:1, 58% tile utilization | 462.672 x 311.040 um, 1.49:1; tile 57.3% | met |
-| Static IR drop | 1% tile, 2% top | tile 0.40%; top 1.41%, at the bumps | met |
+| Static IR drop | 1% tile, 2% top | tile 0.40%; top 1.33%, at the bumps | met |
 | DRC, LVS | clean | both levels: no rule beyond a stock block's on the deck's windows (the top's 301 of 1,504), LVS pass, sign-off's routing check pass | met |
-| Slew at the top | 320 ps (`set_max_transition`) | no pin over at any corner (5 in full-top-13, 23 in full-top-12); no capacitance miss | met |
-| Flat setup across the tile boundary | >= 0 | top-to-tile +19.9 ps at SS (-4.0 ps in full-top-12), tile-to-top +3.4 ps; hold +1.9 ps at FF | met |
-| Flat setup, worst path of any kind | >= 0 | +2.4 ps at SS (-2.5 ps in full-top-13, on the output port `m_axis_tdata[164]`) | met |
+| Slew at the top | 320 ps (`set_max_transition`) | no pin over at any corner (sign-off's electrical check); no capacitance miss | met |
+| Flat setup across the tile boundary | >= 0 | top-to-tile +9.1 ps at SS, tile-to-top +19.0 ps; hold +0.2 ps at FF | met |
+| Flat setup, worst path of any kind | >= 0 | +0.1 ps at SS | met |
 | Tile cells | about 24,000 planned | 13,323 synthesized, 14,357 placed | below plan |
-| Top cells of its own | about 14,000 planned | 35,031 synthesized (release-3; 34,787 in release-2) | above plan |
+| Full scan | every chain shifts | tile passes; the top's chains 3 and 4 are broken in release-5 (one flop on both) | missed in release-5; `2684a16` passes on a placement only |
+| Top cells of its own | about 14,000 planned | 35,003 synthesized (release-5) | above plan |
 
 ## Layout of the repository
 
@@ -118,32 +120,32 @@ kernel command cut by `axil_rst_n` wrote zeros into another profile. The bench
 has a test for each, which fails on the RTL before the fix
 (runs/port_faults.rst). The tile's RTL is unchanged since `9e725df`.
 
-Not signed off: the top of the current RTL. Release-3 (commit `e6ea725`)
-stopped in the top's detailed route, which held two violations at the
-south-east corner of the memory `u_kernel_memory/u_ker_lo/u_ram` in the 10 um
-channel between the two kernel memories, whose pin edges face each other; that
-channel then held 1,822 cells, 521 of them hold buffers on the memories'
-write-data pins. Commit `21b70ad` clocks the 200 write-data registers 40 ps
-after the memories instead, which leaves 48 hold buffers and 1,378 cells there
-at global route. Release-4 (the tile build of release-3, signed off again in
-the checkout of `21b70ad` with the same figures, and the top from the tree
-stage on at `21b70ad`) routed the route stage clean: global route left 623
-overflows and setup +7.9 ps at SS, and detailed routing ended with no
-violation at its 29th iteration. The ECO's full reroute then held 2
-violations from its 35th iteration, and the run was stopped in its 43rd
-(runs/port_faults.rst, section "Release-4"). The patch, the views, the top's
-sign-off and the project's checks were not run on it. A third of the route
-stage's global-route overflow lies at the channel's south mouth, by which
-nearly all 400 read-data nets of the two kernel memories leave for their
-registers in the logic band below. The flow now turns the west kernel memory
-upside down, so that each memory's read data leaves by its own mouth: on the
-same netlist this took the global route's overflow from 1,316 to 962 and that
-at the kernel pair from 445 to 120 (run flip-gr, global route for congestion
-only), and the route stage's first global route after the tree from 585 to
-332. It has not been routed in detail; the next release build is the test.
+The layout of the mended RTL: release-3 (commit `e6ea725`) stopped in the
+top's detailed route at the 10 um gap between the two kernel memories, whose
+pin edges face each other, and release-4 (commit `21b70ad`, which clocks the
+memories' 200 write-data registers late so that their hold buffers leave the
+gap) routed the route stage clean but its ECO's reroute did not converge there
+(runs/port_faults.rst). Commit `f393c92` turns the west kernel memory upside
+down, so that each memory's read data leaves the gap by its own mouth.
+Release-5, with both, routed at its 4th detailed-route iteration and its ECO's
+reroute at the 7th, and `signoff run` gives SIGNOFF PASS for both levels
+(27 and 30 checks, runs/release5/tile_signoff.txt,
+runs/release5/top_signoff.txt). The project's checks then found two misses on
+its top (runs/release5/checks.txt). The placement stage's scan stitch put the
+second stage of the AXI4-Lite reset synchronizer on two chains, which broke
+chains 3 and 4, and the write-data registers, clocked 40 ps after the kernel
+memories, reached 600.8 ps against the 600 ps insertion cap in flat timing at
+SS. Commit `2684a16` mends the stitch (16 chains pass the scan flush on a new
+placement, run stitch-5), and commit `d318011` clocks those registers about
+16 ps after the memories with two delay buffers instead of three (tree stage
+only, run margin-25). The next release build from an empty folder is the test
+of both. The shift constraints of both levels now hold `scan_en` on the scan
+flops' SE pins, so that the clock gates pass the clock and the shift mode
+times every register (commit `b334af6`); release-5's sign-off used them.
 
-Last signed off: both levels, in run release-2, one uninterrupted
-`make signoff` of commit `713d2d1`, with the RTL before `e6ea725`.
+The last build on which the sign-off command and every project check passed
+is release-2, one uninterrupted `make signoff` of commit `713d2d1`, with the
+RTL before `e6ea725`.
 `signoff run signoff/sre_tile.toml` gave SIGNOFF PASS with 27 checks passed,
 and `signoff run signoff/sre_top.toml` gave SIGNOFF PASS with 30 checks
 passed, among them slack and electrical in every mode and corner, routing, DRC on the deck's windows, LVS, gate-level runs, equivalence,
@@ -185,13 +187,13 @@ flat timing reads the port budgets against an earlier register than the top
 does (commit `9f7a841`, runs/top_full_pass_12.rst).
 
 Still listed in signoff/pending, with their figures: the cell counts of both
-levels against the plan's estimates, the global route's overflow of the
-top (611 in release-2, 623 in release-4), which the route stage's detailed
-router cleared in both although release-4's ECO reroute did not, and two of
-the plan's clock budgets. The tile pins see the clock 341.8 to 365.2 ps after the port at SS
-against the plan's 250 ps, and the tile's own tree spreads by 59.4 ps against
-30 ps (runs/release_2.rst). The specification's caps, 600 ps to any flop and
-100 ps of skew across the tiles, are met.
+levels against the plan's estimates, the global route's overflow of the top
+(382 in release-5 after the third repair round), which the detailed router
+clears, the two misses of release-5's top (scan chains and insertion), and two
+of the plan's clock budgets. The tile pins see the clock 341.8 to 365.2 ps after
+the port at SS against the plan's 250 ps, and the tile's own tree spreads by
+59.4 ps against 30 ps (runs/release_2.rst). The specification's 100 ps of skew
+across the tiles is met.
 
 Known weaknesses:
 
@@ -207,16 +209,13 @@ Known weaknesses:
   its transition from 5 to 320 ps (commit `dc10239`), built from five scalar
   models; the clock pin's own transition is not a table index. Flat timing
   (`checks/flat_timing.sh`) remains the full check across the boundary.
-- The kernel memories' write-data registers are clocked 40 ps after the
-  memories (commit `21b70ad`). The margin rests on an estimate from the shift
-  of their early arrival at FF with one buffer, not on a timing run, and the
-  registers now stand about 40 ps later than the rest of the spine, which the
-  flat-timing insertion figures of a routed top will show; no routed top with
-  this tree has reached flat timing or sign-off.
-- The west kernel memory stands upside down (`FLIP_MEMORIES`) on the strength
-  of one global route for congestion only (run flip-gr). Its write-data nets
-  now cross the gap to pins about 10 um higher on the other memory, and the
-  total negative slack at that global route rose from -453 to -987 ps.
+- The kernel memories' write-data registers are clocked about 16 ps after
+  the memories (commit `d318011`), a setting judged at the tree stage only (run
+  margin-25): the kernel gap then holds 162 hold buffers after the tree, where
+  release-5, with 40 ps, held 67 and routed clean. No routed top has it yet.
+- The stitch's fix (commit `2684a16`) has been seen on one placement (run
+  stitch-5), and the scan flush is the only check of the top's chains; it runs
+  in `make checks`, after the whole flow, and not in CI.
 - The hand-off SDCs state each port delay as a number for setup at SS and hold
   at FF only. Read in OpenSTA, the AXI4-Lite ports' slack differs from the
   committed constraints' by the clock reconvergence credit on `axil_clk`
