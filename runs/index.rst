@@ -507,6 +507,26 @@ router's violation count, and for a signed-off run also the sign-off deck's.
      - not run
      - not run
      - not judged
+   * - ci-7
+     - ee67140
+     - ``sre_tile``, ``sre_top``
+     - ``.ci/run`` from a clean clone with an empty HOME, beside release-6's tile flow: 13:39 wall; bench, coverage and mutants pass at both levels
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not judged
+   * - release-6
+     - ee67140
+     - ``sre_tile``, ``sre_top``
+     - ``make -j2 signoff THREADS=8`` from an empty build folder: tile SIGNOFF PASS (27 checks); top SIGNOFF PASS (30 checks); scan flush of all 16 top chains passes; flat timing at SS fails on one tile-to-top path (-1.3 ps), insertion at most 561.6 ps
+     - tile +13.1; top +5.6 (flat -1.3)
+     - 0 (flat: one path)
+     - tile FF +3.1; top FF +5.7 (flat +0.8)
+     - 310 (377 after the third repair round)
+     - 0 at the route stage's 6th iteration; ECO reroute 0 at the 7th; sign-off deck 0 on 301 of 1,504 windows
+     - as margin-25
 
 Records:
 
@@ -574,6 +594,10 @@ Records:
   with the shift constraints that time every register, its broken scan chains
   and insertion miss, and the two flow changes after it (ci-5, release-5,
   stitch-5, margin-25, ci-6).
+- release_6.rst: one build of the mended stitch and write-data clock, whose
+  scan chains and insertion delay pass, the trunk branch that global routing
+  sent the long way round, and the tile-to-top path that flat timing finds
+  1.3 ps short (ci-7, release-6).
 
 Excerpts of the reports of the latest runs are in tile/ and top/ (full-top-7),
 in top8/ for full-top-8, in top9/ for full-top-9, in top12/ for full-top-12,
@@ -581,4 +605,4 @@ in top13/ for full-top-13, in top14/ for full-top-14, in release1/ for
 release-1, in release2/ for release-2, and in patch_access/ for patch-trial-b
 and patch-trial-c, in trunk/ for trunk-a, trunk-b and trunk-c, in
 release3/ for release-3, in release4/ for release-4, and in release5/ for
-release-5, stitch-5 and margin-25.
+release-5, stitch-5 and margin-25, and in release6/ for release-6.

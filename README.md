@@ -11,14 +11,12 @@ edge pixels scatter along their edge normals, rounded and saturated once.
 The block is built on ASAP7 at 1.1 GHz as sixteen hardened tiles (`sre_tile`,
 one per pixel lane) under a top (`sre_top`) that holds twelve
 `fakeram7_64x256` SRAMs, the AXI4-Lite registers, row sequencing, stall and the
-broadcast to the tiles. The current commit has no signed-off build. Release-5, one
-build from a clean clone of commit `b334af6`, is the first layout of the
-current RTL to reach the end of the flow. Both levels route clean and
-`signoff run` gives SIGNOFF PASS for `sre_tile` and SIGNOFF PASS for `sre_top`,
-but two of the project's own checks fail on its top: two scan chains are
-broken, and 5 write-data registers see the clock up to 0.8 ps beyond the
-600 ps insertion cap (runs/release_5.rst). Commits `2684a16` and `d318011`
-mend both causes in the flow, and no layout with them has been built yet.
+broadcast to the tiles. The current commit has no signed-off build. Release-6,
+one uninterrupted build from a clean clone of commit `ee67140`, routes both
+levels clean, and `signoff run` gives SIGNOFF PASS for `sre_tile` and
+SIGNOFF PASS for `sre_top`. The project's scan flush, four-state check and SLVT
+share pass, and flat timing of the routed hierarchy passes at FF but finds one
+path from a tile to the top 1.3 ps short of setup at SS (runs/release_6.rst).
 Release-2 (commit `713d2d1`, the RTL before the port fixes of `e6ea725`) is the
 last build that signed off with every check passing.
 
@@ -27,41 +25,38 @@ last build that signed off with every check passing.
 *`sre_tile` after routing, fill and ECO (run full-tile-6): 46.656 x 93.960 um,
 every signal pin on the south edge, which faces the spine, and the M6 supply
 straps.
-The routed top of release-5 is in `runs/release5/final.png`.*
+The routed top of release-6 is in `runs/release6/final.png`.*
 
 ## Targets and results
 
-The figures come from run release-5 (runs/release5/, runs/release_5.rst):
-`make -j2 signoff` at eight threads from a clean clone with an empty build
-folder, started on commit `fa81ca6` and brought to `b334af6` before any target
-that reads the files changed between them (documents and the shift
-constraints). Make stopped at the project's scan flush, after both levels'
-flows and the tile's sign-off, and the top's sign-off, flat timing and the
-SLVT share were then run by hand on the same build. Bench, coverage and mutant
-figures are from the same sign-off runs. The flow has changed since (commits
-`2684a16` and `d318011`), and no build of it has been made.
+The figures come from run release-6 (runs/release6/, runs/release_6.rst):
+`make -j2 signoff` at eight threads from a clean clone of commit `ee67140`
+with an empty build folder. Make ran both levels' flows, both sign-off runs
+and the project's checks, and stopped at the failing flat timing, so the SLVT
+share was then run by hand on the same netlists. Bench, coverage and mutant
+figures are from the same sign-off runs.
 
 | Target | Limit | Measured | Status |
 | --- | --- | --- | --- |
-| Setup at SS (0.63 V, 100 C, 5% OCV, 27 ps), 909 ps | WNS >= 0 | tile +13.1 ps; top +0.1 ps | met |
-| Hold at SS, TT and FF (8 ps) | >= 0 | tile +3.1 ps, top +5.1 ps, both at FF, in `func` and `shift` with every register clocked | met |
+| Setup at SS (0.63 V, 100 C, 5% OCV, 27 ps), 909 ps | WNS >= 0 | tile +13.1 ps; top +5.6 ps | met |
+| Hold at SS, TT and FF (8 ps) | >= 0 | tile +3.1 ps, top +5.7 ps, both at FF, in `func` and `shift` with every register clocked | met |
 | Throughput, tready held high | 16 pixels per cycle | 16.000 (run `test=workload`) | met on RTL |
-| No lost or repeated beat, bit-exact | 11 bench runs | all pass on RTL and in the sign-off's gate-level runs (release-5) | met |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels (release-5) | met |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30; top 28 of 30 and 19 of 20 (release-5) | met |
+| No lost or repeated beat, bit-exact | 11 bench runs | all pass on RTL and in the sign-off's gate-level runs (release-6) | met |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels (release-6) | met |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30; top 28 of 30 and 19 of 20 (release-6) | met |
 | Freeze after tready falls | within 4 cycles | third edge, RTL assertion `freeze_rule` | met on RTL |
 | SLVT share | at most 35% per level | 0% (RVT and LVT only), `checks/slvt_share.py` | met |
-| Clock insertion | 600 ps (700 ps on `axil_clk`) | flat timing of the routed hierarchy at SS: 406.0 to 600.8 ps, 5 write-data registers over 600 ps; axil_clk up to 568.7 ps | missed in release-5; `d318011` not built |
-| Skew across all tiles | 100 ps | 77.5 ps at SS, 51.8 ps at FF (flat timing) | met |
+| Clock insertion | 600 ps (700 ps on `axil_clk`) | flat timing of the routed hierarchy at SS: 397.6 to 561.6 ps; `axil_clk` up to 548.9 ps | met |
+| Skew across all tiles | 100 ps | 86.4 ps at SS, 60.8 ps at FF (flat timing) | met |
 | Outline | about 1.5:1, 58% tile utilization | 462.672 x 311.040 um, 1.49:1; tile 57.3% | met |
-| Static IR drop | 1% tile, 2% top | tile 0.40%; top 1.33%, at the bumps | met |
+| Static IR drop | 1% tile, 2% top | tile 0.40%; top 1.28%, at the bumps | met |
 | DRC, LVS | clean | both levels: no rule beyond a stock block's on the deck's windows (the top's 301 of 1,504), LVS pass, sign-off's routing check pass | met |
 | Slew at the top | 320 ps (`set_max_transition`) | no pin over at any corner (sign-off's electrical check); no capacitance miss | met |
-| Flat setup across the tile boundary | >= 0 | top-to-tile +9.1 ps at SS, tile-to-top +19.0 ps; hold +0.2 ps at FF | met |
-| Flat setup, worst path of any kind | >= 0 | +0.1 ps at SS | met |
+| Flat setup across the tile boundary | >= 0 | top-to-tile +3.6 ps at SS, tile-to-top -1.3 ps (`u_tile_4/cls_out[1]`); hold +0.8 ps at FF | missed by 1.3 ps in release-6 |
+| Flat setup, worst path of any kind | >= 0 | -1.3 ps at SS, the same path | missed by 1.3 ps in release-6 |
 | Tile cells | about 24,000 planned | 13,323 synthesized, 14,357 placed | below plan |
-| Full scan | every chain shifts | tile passes; the top's chains 3 and 4 are broken in release-5 (one flop on both) | missed in release-5; `2684a16` passes on a placement only |
-| Top cells of its own | about 14,000 planned | 35,003 synthesized (release-5) | above plan |
+| Full scan | every chain shifts | tile and all 16 top chains pass `checks/scan_flush.py` (zeros, ones and a random pattern) | met |
+| Top cells of its own | about 14,000 planned | 35,003 synthesized (release-6) | above plan |
 
 ## Layout of the repository
 
@@ -127,21 +122,32 @@ memories' 200 write-data registers late so that their hold buffers leave the
 gap) routed the route stage clean but its ECO's reroute did not converge there
 (runs/port_faults.rst). Commit `f393c92` turns the west kernel memory upside
 down, so that each memory's read data leaves the gap by its own mouth.
-Release-5, with both, routed at its 4th detailed-route iteration and its ECO's
-reroute at the 7th, and `signoff run` gives SIGNOFF PASS for both levels
-(27 and 30 checks, runs/release5/tile_signoff.txt,
-runs/release5/top_signoff.txt). The project's checks then found two misses on
-its top (runs/release5/checks.txt). The placement stage's scan stitch put the
-second stage of the AXI4-Lite reset synchronizer on two chains, which broke
-chains 3 and 4, and the write-data registers, clocked 40 ps after the kernel
-memories, reached 600.8 ps against the 600 ps insertion cap in flat timing at
-SS. Commit `2684a16` mends the stitch (16 chains pass the scan flush on a new
-placement, run stitch-5), and commit `d318011` clocks those registers about
-16 ps after the memories with two delay buffers instead of three (tree stage
-only, run margin-25). The next release build from an empty folder is the test
-of both. The shift constraints of both levels now hold `scan_en` on the scan
-flops' SE pins, so that the clock gates pass the clock and the shift mode
-times every register (commit `b334af6`); release-5's sign-off used them.
+Release-5, with both, signed off at both levels, but the project's checks
+found two scan chains broken by the stitch and 5 write-data registers 0.8 ps
+over the 600 ps insertion cap (runs/release_5.rst). Commit `2684a16` mends
+the stitch and commit `d318011` clocks those registers with two delay buffers
+instead of three.
+
+Release-6, one uninterrupted `make signoff` of commit `ee67140`, is the build
+of both. Its route stage routed clean at the 6th detailed-route iteration and
+its ECO's reroute at the 7th, and `signoff run` gives SIGNOFF PASS for
+`sre_tile` (27 checks, runs/release6/tile_signoff.txt) and SIGNOFF PASS (30 checks) for
+`sre_top` (runs/release6/top_signoff.txt). The scan flush passes on all 16 of
+the top's chains, and flat timing puts every clock pin at most 561.6 ps after
+`clk` at SS (runs/release6/checks.txt). Flat timing at SS fails on one path,
+from `u_tile_4/cls_out[1]` to `u_orient_window/orient_next[758]`, at -1.3 ps,
+which the top's own timing with the tile's Liberty model gives +5.6 ps. The
+edge that reaches the top's first buffer on that wire is slower in the flat
+netlist than the model's, so the buffer is 5 ps slower and the tile pin 1.9 ps
+later. The patch repairs against the model, and only output ports and paths
+into a tile get a setup margin there. The global route of release-6 also sent the west branch of the
+clock trunk's middle net the long way round, about 70 ps later than the east
+branch before the ECO rerouted it. The route stage ended at -33.2 ps setup on
+global-route parasitics (release-5: +2.7 ps), and the ECO's FF hold session
+started from -50.3 ps (release-5: -11.0 ps). Neither cause is mended yet.
+The shift constraints of both levels hold `scan_en` on the scan flops' SE
+pins, so that the clock gates pass the clock and the shift mode times every
+register (commit `b334af6`).
 
 The last build on which the sign-off command and every project check passed
 is release-2, one uninterrupted `make signoff` of commit `713d2d1`, with the
@@ -188,9 +194,9 @@ does (commit `9f7a841`, runs/top_full_pass_12.rst).
 
 Still listed in signoff/pending, with their figures: the cell counts of both
 levels against the plan's estimates, the global route's overflow of the top
-(382 in release-5 after the third repair round), which the detailed router
-clears, the two misses of release-5's top (scan chains and insertion), and two
-of the plan's clock budgets. The tile pins see the clock 341.8 to 365.2 ps after
+(377 in release-6 after the third repair round), which the detailed router
+clears, release-6's flat-timing miss of 1.3 ps, and two of the plan's clock
+budgets. The tile pins see the clock 341.8 to 365.2 ps after
 the port at SS against the plan's 250 ps, and the tile's own tree spreads by
 59.4 ps against 30 ps (runs/release_2.rst). The specification's 100 ps of skew
 across the tiles is met.
@@ -209,13 +215,16 @@ Known weaknesses:
   its transition from 5 to 320 ps (commit `dc10239`), built from five scalar
   models; the clock pin's own transition is not a table index. Flat timing
   (`checks/flat_timing.sh`) remains the full check across the boundary.
-- The kernel memories' write-data registers are clocked about 16 ps after
-  the memories (commit `d318011`), a setting judged at the tree stage only (run
-  margin-25): the kernel gap then holds 162 hold buffers after the tree, where
-  release-5, with 40 ps, held 67 and routed clean. No routed top has it yet.
-- The stitch's fix (commit `2684a16`) has been seen on one placement (run
-  stitch-5), and the scan flush is the only check of the top's chains; it runs
-  in `make checks`, after the whole flow, and not in CI.
+- The scan flush is the only check of the top's chains. It runs in
+  `make checks`, after the whole flow, and not in CI.
+- The clock trunk's nets are routed as ordinary nets, so a trunk branch can
+  take a detour through congestion. In release-6's route stage the west branch
+  of the trunk's middle net ran about 50 um south and back, and the ECO's full
+  reroute, which routes the clock nets again, evened the two halves (90.5 and
+  87.4 ps at SS in the final database).
+- The patch repairs the top against the tile's Liberty model. Paths from a
+  tile output into the top can be several ps worse in flat timing than in the
+  top's own timing (7 ps on release-6's worst one), and they get no margin.
 - The hand-off SDCs state each port delay as a number for setup at SS and hold
   at FF only. Read in OpenSTA, the AXI4-Lite ports' slack differs from the
   committed constraints' by the clock reconvergence credit on `axil_clk`
