@@ -265,10 +265,12 @@ $(TOP)/10_eco.odb: $(TOP)/9_fill.odb flow/eco.tcl flow/eco_procs.tcl flow/eco_wr
 # The full reroute gives long nets and clock nets new layers and detours, so the last slew and load
 # misses and the hold misses that it causes are patched on the routed database, and only the nets
 # of changed cells are routed again: first at SS and FF with axil_clk left out, then hold at FF
-# alone with every clock.
+# alone with every clock. Paths into and out of a tile keep 10 ps more setup uncertainty than the
+# level's 27 ps, and paths out of a tile 10 ps more hold uncertainty than its 8 ps.
 # A patch whose detailed route stops on pins without an access point runs again with their nets
 # routed too, up to three times.
-patch_env = $(top_env) ECO_BLOCK_VIOLATIONS=8 PATCH_PINS=$(TOP)/patch_pins.txt PATCH_BLOCK_SETUP_UNCERTAINTY=37
+patch_env = $(top_env) ECO_BLOCK_VIOLATIONS=8 PATCH_PINS=$(TOP)/patch_pins.txt PATCH_BLOCK_SETUP_UNCERTAINTY=37 \
+  PATCH_BLOCK_HOLD_UNCERTAINTY=8 PATCH_CAPTURE_HOLD_UNCERTAINTY=18
 define patch_attempts
 	rm -f $(TOP)/patch_pins.txt; \
 	for attempt in 1 2 3; do \

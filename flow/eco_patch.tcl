@@ -31,6 +31,13 @@ proc slew_misses {} {
 
 set handle [open [stage_report $::env(PATCH_REPORT)] w]
 puts $handle "corners $::env(REPAIR_CORNERS), repair $::env(PATCH_REPAIR)"
+
+# Paths into and out of a tile are repaired against larger uncertainties, and every slack below
+# is counted with them.
+lassign [block_uncertainty $::env(PATCH_BLOCK_SETUP_UNCERTAINTY) $::env(PATCH_BLOCK_HOLD_UNCERTAINTY) \
+  $::env(PATCH_CAPTURE_HOLD_UNCERTAINTY)] block_pins capture_count
+puts $handle "uncertainty on [llength $block_pins] block clock pins: setup $::env(PATCH_BLOCK_SETUP_UNCERTAINTY) ps, hold $::env(PATCH_BLOCK_HOLD_UNCERTAINTY) ps"
+puts $handle "uncertainty on $capture_count registers that capture from a block: setup $::env(PATCH_BLOCK_SETUP_UNCERTAINTY) ps, hold $::env(PATCH_CAPTURE_HOLD_UNCERTAINTY) ps"
 puts $handle "before: setup wns [sta::format_time [sta::worst_slack_cmd max] 1], [slew_misses] slew and load misses"
 unset_case_analysis [get_ports scan_en]
 set hold_before [sta::worst_slack_cmd min]
@@ -46,10 +53,6 @@ if {$::env(PATCH_REPAIR) eq "hold" && $hold_before >= 0 || \
   file copy -force $::env(IN_DB) $::env(OUT_DB)
   exit
 }
-
-# Paths captured in a tile are repaired against a larger setup uncertainty. The patch reports
-# slack only before this point.
-block_setup_uncertainty $::env(PATCH_BLOCK_SETUP_UNCERTAINTY)
 
 set before {}
 foreach inst [$block getInsts] {
@@ -282,7 +285,7 @@ if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_R
 
 lassign [route_violations $drc_report] violations at_blocks at_keepouts
 puts $handle "[llength $moved] cells added or resized, [expr {[llength $swapped] / 2}] swapped to LVT, [dict size $unrouted] nets routed again"
-puts $handle "hold wns [sta::format_time $hold_after 1] before the reroute (scan_en free)"
+puts $handle "hold wns [sta::format_time $hold_after 1] before the reroute (scan_en free, block uncertainties)"
 puts $handle "$violations violations left, $at_blocks of them against a block's abstract"
 if {$violations > $at_blocks || $at_blocks > $::env(ECO_BLOCK_VIOLATIONS)} {
   puts $handle "reroute not used, database copied"

@@ -1,9 +1,15 @@
 # Procedures shared by the ECO stages
 
-# Paths captured in a hardened block get a larger setup uncertainty on the block's clock pins,
-# because flat timing of run full-top-12 read one of them 6.4 ps worse than the block's timing
-# view did (-4.0 against +2.4 ps). The result lists the pins.
-proc block_setup_uncertainty {uncertainty} {
+# Paths into and out of a hardened block are repaired against larger uncertainties, on the clock
+# pins of the capturing registers and memories. Flat timing of run full-top-12 read a path
+# captured in a tile 6.4 ps worse than the tile's timing view did (-4.0 against +2.4 ps), and that
+# of release-6 read paths launched in a tile 6.9 ps worse on setup at SS (-1.3 against +5.6 ps,
+# u_tile_4/cls_out[1] to u_orient_window/orient_next[758]) and 4.9 ps worse on hold at FF (+0.8
+# against +5.7 ps). The block's clock pins get the setup uncertainty and keep the level's hold
+# uncertainty; the registers and memories that capture from a block get the setup uncertainty and
+# the larger hold one. A pin's uncertainty replaces the clock's for both checks, so each pin gets
+# both values. The result lists the block clock pins.
+proc block_uncertainty {setup hold capture_hold} {
   set block [ord::get_db_block]
   set pins {}
   foreach pin [all_registers -clock_pins] {
@@ -15,8 +21,37 @@ proc block_setup_uncertainty {uncertainty} {
   if {![llength $pins]} {
     error "no hardened block has a clock pin"
   }
-  set_clock_uncertainty -setup $uncertainty $pins
-  return $pins
+
+  set blocks [get_cells -of_objects $pins]
+  set block_names [lmap cell $blocks {get_full_name $cell}]
+  set outputs [get_pins -of_objects $blocks -filter "direction == output"]
+  set captures {}
+  foreach path_end [find_timing_paths -path_delay max -through $outputs -group_path_count 1000000 -endpoint_path_count 1] {
+    set endpoint [get_property $path_end endpoint]
+    if {[get_property $endpoint is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $endpoint]
+    if {[get_full_name $cell] in $block_names} {
+      continue
+    }
+    set clock_pins [get_pins -of_objects $cell -filter "is_register_clock"]
+    if {![llength $clock_pins]} {
+      error "[get_full_name $endpoint] captures from a block and its cell has no register clock pin"
+    }
+    foreach clock_pin $clock_pins {
+      dict set captures [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  if {![dict size $captures]} {
+    error "no register captures from a hardened block"
+  }
+
+  set_clock_uncertainty -setup $setup $pins
+  set_clock_uncertainty -hold $hold $pins
+  set_clock_uncertainty -setup $setup [dict values $captures]
+  set_clock_uncertainty -hold $capture_hold [dict values $captures]
+  return [list $pins [dict size $captures]]
 }
 
 # Each RVT cell on a setup path under the margin takes its LVT twin, which has the same footprint
