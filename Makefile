@@ -162,7 +162,11 @@ $(TILE)/final.odb: $(TILE)/9_fill.odb flow/eco.tcl flow/eco_procs.tcl flow/eco_w
 	  $(tile_env) REPAIR_CORNERS="SS FF" ECO_REPAIR=0 ECO_REPORT=eco_vt.txt IN_DB=$< $(OPENROAD) $(OR_FLAGS) -log $(TILE)/logs/10_eco_vt.log flow/eco.tcl; \
 	fi
 	$(tile_env) $(OPENROAD) $(OR_FLAGS) -log $(TILE)/logs/10_eco_write.log flow/eco_write.tcl
+# Files written in the same session as the database. Each rule has a recipe, so that make reads
+# the file's date again after the database's recipe and rebuilds what depends on it; a rule
+# without one kept the date that make read first.
 $(TILE)/final.def $(TILE)/final.v $(TILE)/sre_tile.spef: $(TILE)/final.odb
+	@test -e $@
 
 $(TILE)/sre_tile.gds: $(TILE)/final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py sre_tile $< $@ $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(CELL_LEFS) \
@@ -174,6 +178,7 @@ $(TILE)/reports/final_%.txt: $(TILE)/final.odb $(TILE)/sre_tile.spef flow/report
 
 # views, one corner a session
 $(TILE)/sre_tile.lef: $(TILE)/sre_tile_SS.lib
+	@test -e $@
 $(TILE)/sre_tile_%.lib: $(TILE)/final.odb $(TILE)/sre_tile.spef flow/views.tcl $(TILE_SDC)
 	$(tile_env) CORNER=$* IN_DB=$< SPEF_FILE=$(TILE)/sre_tile.spef \
 	  $(OPENROAD) $(OR_FLAGS) -log $(TILE)/logs/views_$*.log flow/views.tcl
@@ -292,6 +297,7 @@ $(TOP)/final.odb: $(TOP)/11_patch.odb flow/eco_patch.tcl flow/eco_procs.tcl flow
 	echo "database $(TOP)/12_patch_routed.odb" > $(TOP)/patch_swaps.txt
 	$(top_env) SWAPS_FILE=$(TOP)/patch_swaps.txt $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/12_patch_write.log flow/eco_write.tcl
 $(TOP)/final.def $(TOP)/final.v $(TOP)/sre_top.spef: $(TOP)/final.odb
+	@test -e $@
 
 # The memories have no layout of their own in the kit, so their cells stay empty.
 $(TOP)/sre_top.gds: $(TOP)/final.def $(TILE)/sre_tile.gds flow/gds.py
@@ -305,6 +311,7 @@ $(TOP)/reports/final_%.txt: $(TOP)/final.odb $(TOP)/sre_top.spef flow/report_tim
 	  $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/final_$*.log flow/report_timing.tcl
 
 $(TOP)/sre_top.lef: $(TOP)/sre_top_SS.lib
+	@test -e $@
 $(TOP)/sre_top_%.lib: $(TOP)/final.odb $(TOP)/sre_top.spef flow/views.tcl $(TOP_SDC)
 	$(top_env) CORNER=$* IN_DB=$< SPEF_FILE=$(TOP)/sre_top.spef \
 	  $(OPENROAD) $(OR_FLAGS) -log $(TOP)/logs/views_$*.log flow/views.tcl
