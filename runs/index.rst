@@ -527,6 +527,26 @@ router's violation count, and for a signed-off run also the sign-off deck's.
      - 310 (377 after the third repair round)
      - 0 at the route stage's 6th iteration; ECO reroute 0 at the 7th; sign-off deck 0 on 301 of 1,504 windows
      - as margin-25
+   * - margin-tile
+     - a094951
+     - ``sre_top``
+     - the two patches from release-6's ECO database at eight threads, outside the Makefile's targets, with 10 ps more setup and hold uncertainty on the registers that capture from a tile; flat timing of the result passes at SS and FF
+     - +9.7 (flat +3.5)
+     - 0
+     - FF +5.7 (flat +3.9)
+     - as release-6
+     - 0 after the patch's reroute of 190 nets
+     - 98 cells added by the design patch, 2 by the FF hold patch
+   * - release-7
+     - 280a5ae
+     - ``sre_tile``, ``sre_top``
+     - release-6's build folder restarted at the top's patch by ``make -j2 signoff THREADS=8``: tile SIGNOFF PASS (27 checks); top SIGNOFF PASS (30 checks); scan flush, four-state check, flat timing at SS and FF and SLVT share pass
+     - tile +13.1; top +9.7 (flat +3.5)
+     - 0
+     - tile FF +3.1; top FF +5.7 (flat +3.9)
+     - as release-6
+     - 0 after the patch's reroutes; sign-off deck 0 on 301 of 1,504 windows
+     - as release-6, with 100 cells added by the patch
 
 Records:
 
@@ -598,6 +618,10 @@ Records:
   scan chains and insertion delay pass, the trunk branch that global routing
   sent the long way round, and the tile-to-top path that flat timing finds
   1.3 ps short (ci-7, release-6).
+- release_7.rst: the margins of the top's patch for paths out of a tile, the
+  hold uncertainty that a setup-only setting had zeroed, the tile model's
+  clock-to-output arc, and release-6's build restarted at the patch, which
+  signs off with every project check passing (margin-tile, release-7).
 
 Excerpts of the reports of the latest runs are in tile/ and top/ (full-top-7),
 in top8/ for full-top-8, in top9/ for full-top-9, in top12/ for full-top-12,
@@ -605,4 +629,5 @@ in top13/ for full-top-13, in top14/ for full-top-14, in release1/ for
 release-1, in release2/ for release-2, and in patch_access/ for patch-trial-b
 and patch-trial-c, in trunk/ for trunk-a, trunk-b and trunk-c, in
 release3/ for release-3, in release4/ for release-4, and in release5/ for
-release-5, stitch-5 and margin-25, and in release6/ for release-6.
+release-5, stitch-5 and margin-25, in release6/ for release-6, and in
+release7/ for release-7.

@@ -11,52 +11,52 @@ edge pixels scatter along their edge normals, rounded and saturated once.
 The block is built on ASAP7 at 1.1 GHz as sixteen hardened tiles (`sre_tile`,
 one per pixel lane) under a top (`sre_top`) that holds twelve
 `fakeram7_64x256` SRAMs, the AXI4-Lite registers, row sequencing, stall and the
-broadcast to the tiles. The current commit has no signed-off build. Release-6,
-one uninterrupted build from a clean clone of commit `ee67140`, routes both
-levels clean, and `signoff run` gives SIGNOFF PASS for `sre_tile` and
-SIGNOFF PASS for `sre_top`. The project's scan flush, four-state check and SLVT
-share pass, and flat timing of the routed hierarchy passes at FF but finds one
-path from a tile to the top 1.3 ps short of setup at SS (runs/release_6.rst).
-Release-2 (commit `713d2d1`, the RTL before the port fixes of `e6ea725`) is the
-last build that signed off with every check passing.
+broadcast to the tiles. Release-7, the build of commit `280a5ae`, routes both
+levels clean, `signoff run` gives SIGNOFF PASS for `sre_tile` and SIGNOFF PASS
+for `sre_top`, and the project's checks all pass: the scan flush, the
+four-state check, flat timing of the routed hierarchy at SS and FF, and the
+SLVT share (runs/release_7.rst). Release-7 is release-6's build folder
+restarted at the top's patch; a build of `280a5ae` from an empty folder has
+not been run.
 
 ![Routed tile](runs/tile/final.png)
 
 *`sre_tile` after routing, fill and ECO (run full-tile-6): 46.656 x 93.960 um,
 every signal pin on the south edge, which faces the spine, and the M6 supply
 straps.
-The routed top of release-6 is in `runs/release6/final.png`.*
+The routed top of release-7 is in `runs/release7/final.png`.*
 
 ## Targets and results
 
-The figures come from run release-6 (runs/release6/, runs/release_6.rst):
-`make -j2 signoff` at eight threads from a clean clone of commit `ee67140`
-with an empty build folder. Make ran both levels' flows, both sign-off runs
-and the project's checks, and stopped at the failing flat timing, so the SLVT
-share was then run by hand on the same netlists. Bench, coverage and mutant
-figures are from the same sign-off runs.
+The figures come from run release-7 (runs/release7/, runs/release_7.rst):
+`make -j2 signoff THREADS=8` at commit `280a5ae` in a clean clone, on a copy
+of release-6's build folder (built from empty at commit `ee67140`), from the
+top's patch on. Stages before the patch, synthesis and the tile are
+release-6's. Make ran the patch, the views, both levels' sign-off runs and
+the project's checks; bench, coverage and mutant figures are from the same
+sign-off runs.
 
 | Target | Limit | Measured | Status |
 | --- | --- | --- | --- |
-| Setup at SS (0.63 V, 100 C, 5% OCV, 27 ps), 909 ps | WNS >= 0 | tile +13.1 ps; top +5.6 ps | met |
+| Setup at SS (0.63 V, 100 C, 5% OCV, 27 ps), 909 ps | WNS >= 0 | tile +13.1 ps; top +9.7 ps | met |
 | Hold at SS, TT and FF (8 ps) | >= 0 | tile +3.1 ps, top +5.7 ps, both at FF, in `func` and `shift` with every register clocked | met |
 | Throughput, tready held high | 16 pixels per cycle | 16.000 (run `test=workload`) | met on RTL |
-| No lost or repeated beat, bit-exact | 11 bench runs | all pass on RTL and in the sign-off's gate-level runs (release-6) | met |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels (release-6) | met |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30; top 28 of 30 and 19 of 20 (release-6) | met |
+| No lost or repeated beat, bit-exact | 11 bench runs | all pass on RTL and in the sign-off's gate-level runs (release-7) | met |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels (release-7) | met |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30; top 28 of 30 and 19 of 20 (release-7) | met |
 | Freeze after tready falls | within 4 cycles | third edge, RTL assertion `freeze_rule` | met on RTL |
 | SLVT share | at most 35% per level | 0% (RVT and LVT only), `checks/slvt_share.py` | met |
 | Clock insertion | 600 ps (700 ps on `axil_clk`) | flat timing of the routed hierarchy at SS: 397.6 to 561.6 ps; `axil_clk` up to 548.9 ps | met |
 | Skew across all tiles | 100 ps | 86.4 ps at SS, 60.8 ps at FF (flat timing) | met |
 | Outline | about 1.5:1, 58% tile utilization | 462.672 x 311.040 um, 1.49:1; tile 57.3% | met |
-| Static IR drop | 1% tile, 2% top | tile 0.40%; top 1.28%, at the bumps | met |
+| Static IR drop | 1% tile, 2% top | tile 0.40%; top 1.28%, supplies at the 108 bump points | met |
 | DRC, LVS | clean | both levels: no rule beyond a stock block's on the deck's windows (the top's 301 of 1,504), LVS pass, sign-off's routing check pass | met |
 | Slew at the top | 320 ps (`set_max_transition`) | no pin over at any corner (sign-off's electrical check); no capacitance miss | met |
-| Flat setup across the tile boundary | >= 0 | top-to-tile +3.6 ps at SS, tile-to-top -1.3 ps (`u_tile_4/cls_out[1]`); hold +0.8 ps at FF | missed by 1.3 ps in release-6 |
-| Flat setup, worst path of any kind | >= 0 | -1.3 ps at SS, the same path | missed by 1.3 ps in release-6 |
+| Flat timing across the tile boundary | >= 0 | top-to-tile +3.5 ps and tile-to-top +41.7 ps at SS; hold at FF top-to-tile +50.0 ps, tile-to-top +8.6 ps (flat timing) | met |
+| Flat timing, worst path of any kind | >= 0 | setup +3.5 ps at SS, hold +3.9 ps at FF (flat timing) | met |
 | Tile cells | about 24,000 planned | 13,323 synthesized, 14,357 placed | below plan |
 | Full scan | every chain shifts | tile and all 16 top chains pass `checks/scan_flush.py` (zeros, ones and a random pattern) | met |
-| Top cells of its own | about 14,000 planned | 35,003 synthesized (release-6) | above plan |
+| Top cells of its own | about 14,000 planned | 35,003 synthesized (release-6's synthesis, which release-7 keeps) | above plan |
 
 ## Layout of the repository
 
@@ -115,87 +115,24 @@ kernel command cut by `axil_rst_n` wrote zeros into another profile. The bench
 has a test for each, which fails on the RTL before the fix
 (runs/port_faults.rst). The tile's RTL is unchanged since `9e725df`.
 
-The layout of the mended RTL: release-3 (commit `e6ea725`) stopped in the
-top's detailed route at the 10 um gap between the two kernel memories, whose
-pin edges face each other, and release-4 (commit `21b70ad`, which clocks the
-memories' 200 write-data registers late so that their hold buffers leave the
-gap) routed the route stage clean but its ECO's reroute did not converge there
-(runs/port_faults.rst). Commit `f393c92` turns the west kernel memory upside
-down, so that each memory's read data leaves the gap by its own mouth.
-Release-5, with both, signed off at both levels, but the project's checks
-found two scan chains broken by the stitch and 5 write-data registers 0.8 ps
-over the 600 ps insertion cap (runs/release_5.rst). Commit `2684a16` mends
-the stitch and commit `d318011` clocks those registers with two delay buffers
-instead of three.
-
-Release-6, one uninterrupted `make signoff` of commit `ee67140`, is the build
-of both. Its route stage routed clean at the 6th detailed-route iteration and
-its ECO's reroute at the 7th, and `signoff run` gives SIGNOFF PASS for
-`sre_tile` (27 checks, runs/release6/tile_signoff.txt) and SIGNOFF PASS (30 checks) for
-`sre_top` (runs/release6/top_signoff.txt). The scan flush passes on all 16 of
-the top's chains, and flat timing puts every clock pin at most 561.6 ps after
-`clk` at SS (runs/release6/checks.txt). Flat timing at SS fails on one path,
-from `u_tile_4/cls_out[1]` to `u_orient_window/orient_next[758]`, at -1.3 ps,
-which the top's own timing with the tile's Liberty model gives +5.6 ps. The
-edge that reaches the top's first buffer on that wire is slower in the flat
-netlist than the model's, so the buffer is 5 ps slower and the tile pin 1.9 ps
-later. The patch repairs against the model, and only output ports and paths
-into a tile get a setup margin there. The global route of release-6 also sent the west branch of the
-clock trunk's middle net the long way round, about 70 ps later than the east
-branch before the ECO rerouted it. The route stage ended at -33.2 ps setup on
-global-route parasitics (release-5: +2.7 ps), and the ECO's FF hold session
-started from -50.3 ps (release-5: -11.0 ps). Neither cause is mended yet.
-The shift constraints of both levels hold `scan_en` on the scan flops' SE
-pins, so that the clock gates pass the clock and the shift mode times every
-register (commit `b334af6`).
-
-The last build on which the sign-off command and every project check passed
-is release-2, one uninterrupted `make signoff` of commit `713d2d1`, with the
-RTL before `e6ea725`.
-`signoff run signoff/sre_tile.toml` gave SIGNOFF PASS with 27 checks passed,
-and `signoff run signoff/sre_top.toml` gave SIGNOFF PASS with 30 checks
-passed, among them slack and electrical in every mode and corner, routing, DRC on the deck's windows, LVS, gate-level runs, equivalence,
-RTL comparison, mutants, coverage, power (179.82 mW at TT), IR drop (1.41%),
-clock, crossing and constraint checks, and the record against the top's rows
-in runs/signoff.csv (runs/release2/signoff.txt,
-runs/release2/tile_signoff.txt). The project's checks pass on the same build:
-the scan flush of every chain of both levels, the four-state reset check, flat
-timing of the routed hierarchy at SS and FF (insertion, skew across the tiles,
-top-to-tile and tile-to-top slack and every other path), and the SLVT share
-(0%). Release-1 (runs/top_full_pass_12.rst) gave the same figures but was
-stopped and restamped at the top's patch. `signoff run --release` on the
-release-2 build, with the checkout at commit `0976e90`, also gives SIGNOFF PASS
-at both levels (runs/release2/signoff_release.txt).
-
-Commit `2c9f893`, after the release, changes only the case generator and
-its framing case, whose swath C now sets ROWS to 16,385. The bench and mutants of `signoff run
-signoff/sre_top.toml --only lock,design,bench,mutants` pass on it (run
-mutants-13), and the top bench then catches 19 of 20 control mutants.
-
-Commit `b8be144`, also after the release, changes the top's patch
-(`flow/eco_patch.tcl`) so that its first detailed route no longer stops on a
-pin without an access point. The patch was run with it from release-2's ECO
-database at six threads (run patch-trial-b), and the rest of `make top`,
-`signoff run signoff/sre_top.toml` and `make checks` followed on the result:
-SIGNOFF PASS with 30 checks passed, setup +2.4 ps at SS and hold +6.3 ps at FF,
-and the project's checks pass (runs/patch_access.rst). A clean build with it
-at the Makefile's eight threads has not been run.
-
-The last misses before the release were slew pins on long nets into the tiles
-and one output-port path in flat timing. The ECO's full reroute had put long
-nets that the route stage kept on M4 to M6 onto M2 and M3
-(runs/top_full_pass_11.rst). The top's ECO is followed by a patch of the routed
-database, which repairs on the extracted parasitics and routes only the changed
-nets again. Its resizer left five nets whose routed wires, not their estimate,
-broke the limit, and the patch now puts a buffer on each net that stays over
-it. It also swaps output-port paths to LVT for a 20 ps setup margin, because
-flat timing reads the port budgets against an earlier register than the top
-does (commit `9f7a841`, runs/top_full_pass_12.rst).
+Release-7 is the build of the mended RTL and of the current flow. It is
+release-6's build folder, built from empty at commit `ee67140`, restarted at
+the top's patch with commit `280a5ae`; besides run records, the commits
+between them change only the patch and the Makefile's rules for the files
+written with a final database. The patch now gives every register and memory that captures from a
+tile 10 ps more setup and hold uncertainty than the level's, since flat timing
+of release-6 read those paths up to 6.9 ps worse than the top did through the
+tile's Liberty model, and flat timing of release-7 passes at SS (+3.5 ps) and
+FF (hold +3.9 ps). `signoff run` gives SIGNOFF PASS for `sre_tile` (27 checks,
+runs/release7/tile_signoff.txt) and SIGNOFF PASS (30 checks) for `sre_top`
+(runs/release7/top_signoff.txt), and the scan flush passes on the tile's chain
+and all 16 of the top's (runs/release7/checks.txt). The build history, each
+release's misses and the fixes that followed are in runs/index.rst.
 
 Still listed in signoff/pending, with their figures: the cell counts of both
 levels against the plan's estimates, the global route's overflow of the top
-(377 in release-6 after the third repair round), which the detailed router
-clears, release-6's flat-timing miss of 1.3 ps, and two of the plan's clock
+(377 in release-6's route stage, which release-7 keeps, after the third repair
+round), which the detailed router clears, and two of the plan's clock
 budgets. The tile pins see the clock 341.8 to 365.2 ps after
 the port at SS against the plan's 250 ps, and the tile's own tree spreads by
 59.4 ps against 30 ps (runs/release_2.rst). The specification's 100 ps of skew
@@ -218,13 +155,23 @@ Known weaknesses:
 - The scan flush is the only check of the top's chains. It runs in
   `make checks`, after the whole flow, and not in CI.
 - The clock trunk's nets are routed as ordinary nets, so a trunk branch can
-  take a detour through congestion. In release-6's route stage the west branch
+  take a detour through congestion. In the route stage of release-6 and
+  release-7 the west branch
   of the trunk's middle net ran about 50 um south and back, and the ECO's full
   reroute, which routes the clock nets again, evened the two halves (90.5 and
   87.4 ps at SS in the final database).
-- The patch repairs the top against the tile's Liberty model. Paths from a
-  tile output into the top can be several ps worse in flat timing than in the
-  top's own timing (7 ps on release-6's worst one), and they get no margin.
+- The patch repairs the top against the tile's Liberty model, with 10 ps more
+  setup uncertainty on the tiles' clock pins and 10 ps more setup and hold
+  uncertainty on the registers and memories that capture from a tile. The
+  margins rest on release-6's differences (6.9 ps setup, 4.9 ps hold). The
+  model's single arc from `clk` to an output lies between the tile's own early
+  and late arrivals (170.8 ps against 155.5 and 181.4 ps for `cls_out[7]` at
+  FF, read by hand), so hold through it is about 7 ps optimistic before the
+  margin; a model without that difference has not been tried.
+- Release-7 is a restarted build: make's dates were set back on the files
+  whose content had not changed, and `flow/eco_procs.tcl`, changed only in the
+  procedure that the patch alone calls, was taken as unchanged for the tile's
+  and the top's ECO. A build of `280a5ae` from an empty folder has not been run.
 - The hand-off SDCs state each port delay as a number for setup at SS and hold
   at FF only. Read in OpenSTA, the AXI4-Lite ports' slack differs from the
   committed constraints' by the clock reconvergence credit on `axil_clk`
