@@ -537,6 +537,16 @@ router's violation count, and for a signed-off run also the sign-off deck's.
      - as release-6
      - 0 after the patch's reroute of 190 nets
      - 98 cells added by the design patch, 2 by the FF hold patch
+   * - ci-8
+     - 8f0a6e3
+     - ``sre_tile``, ``sre_top``
+     - ``.ci/run`` from a clean clone with an empty HOME, beside release-7's ``signoff run --release``: 10:36 wall; bench, coverage and mutants pass at both levels
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not judged
    * - release-7
      - 280a5ae
      - ``sre_tile``, ``sre_top``
@@ -621,7 +631,8 @@ Records:
 - release_7.rst: the margins of the top's patch for paths out of a tile, the
   hold uncertainty that a setup-only setting had zeroed, the tile model's
   clock-to-output arc, and release-6's build restarted at the patch, which
-  signs off with every project check passing (margin-tile, release-7).
+  signs off with every project check passing, and its release bars
+  (margin-tile, release-7, ci-8).
 
 Excerpts of the reports of the latest runs are in tile/ and top/ (full-top-7),
 in top8/ for full-top-8, in top9/ for full-top-9, in top12/ for full-top-12,

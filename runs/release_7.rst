@@ -131,9 +131,25 @@ release-6's, since its layout is release-6's.
 So both levels sign off and every project check passes on one build, for the
 first time since release-2.
 
+Release bars and CI
+-------------------
+
+After the records were committed (8f0a6e3, which changes only records after
+280a5ae), ``signoff run --release`` ran in the release-7 checkout on its build
+at both levels, each with its own ``--out``, and both pass with nothing open
+(``release7/signoff_release.txt``)::
+
+  SIGNOFF PASS sre_tile: 27 passed; not applicable: frozen, macros, antenna,
+  rebuilt, levels, goals, faults
+  SIGNOFF PASS sre_top: 30 passed; not applicable: frozen, antenna, rebuilt,
+  faults
+
+Their figures equal the plain runs'. ``.ci/run`` on a clean clone of 8f0a6e3
+with an empty HOME passed in 10:36 wall beside the top's release run (ci-8).
+
 What was not run
 ----------------
 
 A build of 280a5ae from an empty folder has not been run; the route stage
 and the ECO of release-7 are release-6's, with the trunk branch that global
-routing sent the long way round. CI ran on XX.
+routing sent the long way round.

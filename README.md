@@ -15,7 +15,8 @@ broadcast to the tiles. Release-7, the build of commit `280a5ae`, routes both
 levels clean, `signoff run` gives SIGNOFF PASS for `sre_tile` and SIGNOFF PASS
 for `sre_top`, and the project's checks all pass: the scan flush, the
 four-state check, flat timing of the routed hierarchy at SS and FF, and the
-SLVT share (runs/release_7.rst). Release-7 is release-6's build folder
+SLVT share (runs/release_7.rst). `signoff run --release` passes at both
+levels on the same build. Release-7 is release-6's build folder
 restarted at the top's patch; a build of `280a5ae` from an empty folder has
 not been run.
 
@@ -92,10 +93,9 @@ four-state reset check, the testbench, mutants and coverage through
 tile flow through placement, the project's floorplan and scan check, and
 `signoff run --early` at both levels. The top's sign-off run takes longest,
 so it runs on 7 of the machine's 15 cores while the other parts run one after
-another at eight threads. CI took 11 minutes in run ci-3, a clean clone of
-commit `21b70ad`, 12 minutes in run ci-2, a clean clone of commit `b3fd138`
-(runs/port_faults.rst, runs/index.rst), and 14 minutes in run ci-1
-(runs/ci_1.rst), each with other work on the machine.
+another at eight threads. CI took 11 minutes in run ci-8, a clean clone of
+commit `8f0a6e3` with an empty HOME, beside a sign-off run of the top
+(runs/release_7.rst, runs/index.rst).
 
 `make tile` and `make top` build each level to GDS and its views: LEF, Liberty
 for SS, TT and FF, netlist, SPEF and a stand-alone SDC for each mode
