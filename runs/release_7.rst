@@ -21,7 +21,7 @@ model has one arc from ``clk`` to each output. For ``cls_out[7]`` at the
 28.4 fF that the top hangs on it, the falling arc reads 170.8 ps. The tile's
 final database alone, at FF with its own constraints and extracted wires and
 the same load, gives 155.5 ps (early) and 181.4 ps (late) for the same falling
-output; this was read by hand in OpenROAD outside the flow. The top applies
+output, read in an OpenROAD session outside the flow. The top applies
 its 0.95 early derate to the model's arc and so times hold from a pin about
 7 ps later than the tile's own early arrival. Writing the models without that
 difference has not been tried; it changes the tile's views and so the top

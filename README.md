@@ -166,8 +166,9 @@ Known weaknesses:
   margins rest on release-6's differences (6.9 ps setup, 4.9 ps hold). The
   model's single arc from `clk` to an output lies between the tile's own early
   and late arrivals (170.8 ps against 155.5 and 181.4 ps for `cls_out[7]` at
-  FF, read by hand), so hold through it is about 7 ps optimistic before the
-  margin; a model without that difference has not been tried.
+  FF, read in an OpenROAD session outside the flow), so hold through it is
+  about 7 ps optimistic before the margin; a model without that difference
+  has not been tried.
 - Release-7 is a restarted build: make's dates were set back on the files
   whose content had not changed, and `flow/eco_procs.tcl`, changed only in the
   procedure that the patch alone calls, was taken as unchanged for the tile's
